@@ -1,0 +1,234 @@
+Gannett-NCS interface
+=====================
+
+The searcher takes a window of 2,048 samples from the front end's stream, runs up
+to four search passes over it, and sends one result packet per pass on the report
+link. It is configured and started by packets on the command link, and it can
+return either sample set on the report link. This page gives everything that is
+visible at the ports. Numbers that verification needs are stated here once.
+
+Ports
+-----
+
+========================  ====  =====  ==========  =====  ===============================================
+Port                      Dir   Bits   Clock       Edge   Use
+========================  ====  =====  ==========  =====  ===============================================
+``clk``                   in    1                  west   main clock, 1.125 GHz
+``rst_n``                 in    1      none        west   main-domain reset, active low
+``smp_valid``             in    1      clk         west   sample offered
+``smp_data``              in    32     clk         west   I in [15:0], Q in [31:16], both Q1.15
+``smp_ready``             out   1      clk         west   sample taken when high with ``smp_valid``
+``fab_clk``               in    1                  north  fabric clock, 500 MHz
+``fab_rst_n``             in    1      none        north  fabric-domain reset, active low
+``cmd_valid``             in    1      fab_clk     north  command word offered
+``cmd_data``              in    32     fab_clk     north  command word
+``cmd_ready``             out   1      fab_clk     north  word taken when high with ``cmd_valid``
+``rpt_valid``             out   1      fab_clk     north  report word offered
+``rpt_data``              out   32     fab_clk     north  report word
+``rpt_ready``             in    1      fab_clk     north  word taken when high with ``rpt_valid``
+``test_mode``             in    1      static      south  test configuration, low in operation
+``scan_en``               in    1                  south  scan shift enable, low in operation
+``scan_in``               in    8                  south  scan chain inputs
+``scan_out``              out   8                  south  scan chain outputs
+========================  ====  =====  ==========  =====  ===============================================
+
+``clk`` and ``fab_clk`` are asynchronous to each other. Every handshake is a
+plain valid/ready transfer: a word moves on a rising edge of its clock at which
+both valid and ready are high. A sender that raises valid keeps the word stable
+until it is taken. Our outputs ``smp_ready``, ``cmd_ready``, ``rpt_valid`` and
+``rpt_data`` come straight from registers.
+
+Packets
+-------
+
+Both links carry packets of 32-bit words. The first word of a packet is its
+header, and the header's length field counts the body words that follow it.
+
+============  ========================================
+Header bits   Field
+============  ========================================
+[31:24]       packet type
+[23:16]       tag (report link only; zero on commands)
+[15:0]        body length in words
+============  ========================================
+
+Command packets
+~~~~~~~~~~~~~~~
+
+=======  ======  ======  ===================================================
+Type     Name    Length  Body
+=======  ======  ======  ===================================================
+0x01     CONFIG  2       word 0 bits [1:0]: pass count minus one;
+                         word 1: detection threshold
+0x02     START   0       none
+0x03     READ    1       word 0 bit [0]: the set to return
+0x04     STATUS  0       none
+=======  ======  ======  ===================================================
+
+Bits of a body word that the table does not name are ignored, and so is the tag
+field of a command header. A command with any other type, or with a known type
+and a different length, is rejected: its body is read and discarded, and the
+sequencer sends a status packet with the bad-command flag.
+
+Commands are executed one at a time in arrival order. The sequencer takes the
+next command only when the previous one has finished, so a command that arrives
+while a window or a read-back runs waits in the command FIFO, and ``cmd_ready``
+falls once that FIFO is full. This settles every collision on the command link:
+
+* START during a window or read-back: the new capture starts when the current
+  operation ends.
+* READ during a window: the set is returned after the window's last result
+  packet, with the final residual in it.
+* CONFIG during a window: the new pass count and threshold apply from the next
+  window. The running window keeps the values it started with.
+* STATUS during a window: answered when the window ends.
+
+After a main-domain reset the pass count is four and the threshold is zero.
+
+Report packets
+~~~~~~~~~~~~~~
+
+=======  =======  =====================  ======  =================================
+Type     Name     Tag                    Length  Sent
+=======  =======  =====================  ======  =================================
+0x81     RESULT   pass index (0 to 3)    5       at the end of every pass
+0x82     SAMPLES  set (0 or 1)           2048    in answer to READ
+0x83     STATUS   0 sequencer, 1 link    1       see below
+=======  =======  =====================  ======  =================================
+
+The RESULT body:
+
+=====  =========  ==========================================================
+Word   Bits       Field
+=====  =========  ==========================================================
+0      [9:0]      timing: the sample at which the primary symbol's useful
+                  part starts (0 to 1,023)
+0      [11:10]    sector, N_ID(2) (0 to 2)
+0      [20:12]    N_ID(1) (0 to 335)
+0      [30:21]    physical cell identity, 3 N_ID(1) + N_ID(2)
+0      [31]       cell found
+1      [31:0]     primary metric, bits [31:0]
+2      [17:0]     primary metric, bits [49:32]
+2      [18]       secondary regenerated at gain 1/sqrt(2)
+2      [31:19]    zero
+3      [31:0]     secondary metric, signed
+4      [31:0]     clock cycles from the start of the pass to its result
+=====  =========  ==========================================================
+
+When no cell is found, word 0 still carries the timing and sector of the
+primary peak and word 1 and 2 its metric, while N_ID(1), the cell identity, the
+gain flag and the secondary metric are zero. Word 4 is a figure of the
+implementation, not of the model: it is at most 22,000 at every pass.
+
+A SAMPLES packet holds the set's 2,048 samples in order, one a word, with I in
+[15:0] and Q in [31:16].
+
+A STATUS body is one word:
+
+======  =================================================================
+Bits    Field
+======  =================================================================
+[0]     bad command (sequencer, in answer to a rejected command)
+[1]     the main domain was reset (link)
+[2]     a report packet was cut by that reset and padded (link)
+[3]     a command packet was cut by that reset and its rest dropped (link)
+[5:4]   configured pass count minus one (sequencer)
+[15:6]  zero
+[31:16] windows completed since the main-domain reset, modulo 65,536
+        (sequencer)
+======  =================================================================
+
+The sequencer's status packet (tag 0) has bits [3:1] at zero, and the link's
+(tag 1) has bits [0] and [31:4] at zero.
+
+Packets leave in the order in which the sequencer makes them. A link status
+packet goes out at the next packet boundary of the report link.
+
+Windows and passes
+------------------
+
+START arms the capture. ``smp_ready`` rises within four cycles and stays high
+until the 2,048th sample has been taken, and is low in the cycle after it. The
+samples are stored in set 0 in the order taken. A sample offered while
+``smp_ready`` is low is not taken.
+
+Pass p (counted from 0) searches set p mod 2, and when it finds a cell it writes
+the residual into the other set. The pass then sends its RESULT packet. A pass
+whose primary metric, shifted right by 18 bits, is below the threshold finds no
+cell: its RESULT has the found bit clear, nothing is written, and the window
+ends. Otherwise the window ends after the configured number of passes. With a
+threshold of zero every pass finds a cell.
+
+The residual set is fully written by a pass that finds a cell. Every sample is
+copied from the searched set, and the samples of the two sync spans are replaced
+by the saturated difference between the window and the regenerated symbols. The
+other set is not changed by the pass. After a window of P passes that all find a
+cell, set P mod 2 holds the last residual. The content of a set that no window
+has written since the last main-domain reset is undefined.
+
+A pass takes at most 22,000 cycles of ``clk`` from its start to its RESULT while
+the report link is not held back. The first pass starts when the last sample is
+taken, and each later pass starts when the previous pass's RESULT has been
+written into the report FIFO. When ``rpt_ready`` is held low the report FIFO
+fills, and the window waits before its next pass. No RESULT is ever lost to
+back-pressure.
+
+The algorithm and its arithmetic, which the results follow bit for bit, are
+given in the plan, section Signal processing.
+
+Resets
+------
+
+Each reset asserts asynchronously at its port and is released inside the block
+through a synchronizer in its own clock domain. Each domain also sees the other
+domain's reset.
+
+========================  =====================================================
+While                     Behaviour
+========================  =====================================================
+``rst_n`` low             ``smp_ready`` and ``cmd_ready`` low. A window or
+                          read-back in progress is abandoned and sends nothing
+                          more. Configuration returns to its reset values. Both
+                          crossing FIFOs are emptied, so commands not yet
+                          executed are lost.
+``fab_rst_n`` low         ``cmd_ready`` and ``rpt_valid`` low. The link's packet
+                          counters are cleared. A window in progress goes on,
+                          but every report packet that the sequencer makes
+                          while the fabric is in reset is discarded, together
+                          with the rest of one that it was sending. A read-back
+                          in progress ends. Both crossing FIFOs are emptied.
+========================  =====================================================
+
+A main-domain reset alone does not reset the link's packet counters, which only
+``fab_rst_n`` clears, so both links stay framed:
+
+* If the reset cuts a command packet after its header, the rest of that packet
+  is taken and dropped once ``cmd_ready`` is high again, and only then does a
+  new header count.
+* If the reset cuts a report packet, the link pads it to its declared length with
+  zero words, which it sends while the main domain is still in reset if
+  ``rpt_ready`` allows.
+* When the main domain has left reset and the report link is at a packet
+  boundary, the link sends one STATUS packet with tag 1, bit [1] set, and bits
+  [2] and [3] saying whether a packet was padded or cut.
+
+A fabric reset alone drops the rest of the packet that the sequencer was sending,
+and the sequencer's next packet starts with its header. Commands that were
+already executed keep their effect, so a window started before the reset sends
+its later RESULT packets as usual.
+
+After a reset ends, each port works normally once its ready signal rises. A
+word offered in the first cycle after the release is held by its sender until
+ready rises, and is then taken and executed like any other. ``cmd_ready`` rises
+within 12 cycles of ``fab_clk`` after the later of the two resets has been
+released, when the command FIFO has room. Setting ``rst_n`` or ``fab_rst_n`` low
+for a single cycle of its clock is enough to reset its domain.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are low in operation. With ``test_mode`` high the
+reset synchronizers are bypassed, so that the resets are controlled from their
+ports. With ``scan_en`` high the eight scan chains shift, seven on ``clk`` and
+one on ``fab_clk``, from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+inserted after synthesis, and in the RTL ``scan_out`` is tied low.

@@ -1,0 +1,353 @@
+Gannett-NCS plan
+================
+
+Gannett-NCS is the neighbor-cell searcher of the handset modem. It captures a
+window of 2,048 samples of the front end's I/Q stream at 3.84 Msps, finds the
+strongest cell in it, cancels that cell's primary and secondary sync symbols, and
+searches the residual again, for up to four passes a window. It is one flat ASAP7
+block, ``ncs``, with ten SRAM macros, closed at 1.125 GHz at the slow corner
+(SS, 0.63 V, 100 C). The ports, packets and resets are in the interface
+specification. This page covers the signal processing, the units, the memories,
+the schedule of a pass, clocks and resets, the floorplan and the budgets.
+
+Signal processing
+-----------------
+
+Every result and residual is defined by the integer arithmetic below, and the
+model in ``model/`` computes exactly this. Two helper operations are used
+throughout:
+
+* ``rnd(v, s)`` divides the integer v by 2^s and rounds to nearest, ties away
+  from zero. For negative v it is ``-rnd(-v, s)``. In hardware this is
+  ``(v + 2^(s-1) - (v < 0)) >>> s``.
+* ``sat(v)`` clips v to the range of Q1.15, -32,768 to 32,767.
+
+A complex sample x has real part I and imaginary part Q.
+
+Sync sequences
+~~~~~~~~~~~~~~
+
+The sequences are those of 3GPP TS 38.211, section 7.4.2. The primary sequence
+of sector N2 (0 to 2) is ``dp(n) = 1 - 2 x((n + 43 N2) mod 127)`` for n = 0 to
+126, with ``x(i + 7) = (x(i + 4) + x(i)) mod 2`` and x(0) to x(6) equal to
+0, 1, 1, 0, 1, 1, 1. The secondary sequence of N1 (0 to 335) and N2 is
+
+``ds(n) = (1 - 2 x0((n + m0) mod 127)) (1 - 2 x1((n + m1) mod 127))``
+
+with ``m0 = 15 floor(N1 / 112) + 5 N2``, ``m1 = N1 mod 112``,
+``x0(i + 7) = (x0(i + 4) + x0(i)) mod 2``, ``x1(i + 7) = (x1(i + 1) + x1(i)) mod 2``,
+and x0(0) to x0(6) and x1(0) to x1(6) equal to 1, 0, 0, 0, 0, 0, 0.
+
+The front end puts subcarrier 120 of the sync block on DC, so sequence element n
+lies in transform bin ``b(n) = (n - 64) mod 256``. The symbols are 256 samples
+long with an 18-sample cyclic prefix. The primary symbol's useful part starts at
+the cell's timing T, and the secondary symbol's at T + 548.
+
+Primary search
+~~~~~~~~~~~~~~
+
+The replica of sector N2 is the primary symbol in time,
+``p(t) = sum over n of dp(n) exp(j 2 pi b(n) t / 256)`` for t = 0 to 255, quantized
+to a sign pair ``a(t) = sgn(Re p(t))`` and ``c(t) = sgn(Im p(t))``, with
+sgn(0) = +1. The imaginary part is exactly zero at t = 0 and t = 128, and the
+table generator decides those signs from exact arithmetic.
+
+For every lag L from 0 to 1,023 and every sector,
+
+``C(L, N2) = sum over t = 0..255 of x(L + t) (a(t) - j c(t))``
+
+Each term is plus or minus (I + Q) or (I - Q) on each rail:
+
+=========  ==========  ==========
+a, c       real        imaginary
+=========  ==========  ==========
++1, +1     I + Q       -(I - Q)
++1, -1     I - Q       I + Q
+-1, +1     -(I - Q)    -(I + Q)
+-1, -1     -(I + Q)    I - Q
+=========  ==========  ==========
+
+A term is 18 bits, since -(I + Q) reaches +65,536. The sums are exact in 25-bit
+two's complement, and the metric ``M(L, N2) = Re(C)^2 + Im(C)^2`` is exact in 50
+bits. The peak is the largest metric. Among equal metrics the smallest lag wins,
+and at the same lag the smallest sector. The peak gives the timing T, the sector
+N2 and the primary metric M.
+
+A pass finds a cell when ``M >> 18`` is at least the threshold. The rest of the
+pass runs only when it does.
+
+Forward transforms
+~~~~~~~~~~~~~~~~~~
+
+The primary symbol ``x(T + i)`` and the secondary symbol ``x(T + 548 + i)``,
+i = 0 to 255, are each transformed by a 256-point radix-2 decimation-in-frequency
+FFT, natural order in and bit-reversed order out. The twiddles are 17-bit
+integers ``Wr(k) = round(32768 cos(2 pi k / 256))`` and
+``Wi(k) = round(-32768 sin(2 pi k / 256))`` for k = 0 to 127, rounded to nearest
+with ties away from zero, so W(0) = 32,768 exactly.
+
+Stage s = 1 to 8 has span ``h = 256 >> s``. For each block start g (a multiple of
+2h) and each j from 0 to h - 1, with ``i = g + j`` and ``k = j << (s - 1)``, the
+butterfly on ``u = X(i)`` and ``v = X(i + h)`` is
+
+* ``X(i) = sat(rnd(u + v, 1))`` on each rail
+* with ``d = u - v`` (17 bits a rail),
+  ``X(i + h) = sat(rnd(dr Wr(k) - di Wi(k), 16)) + j sat(rnd(dr Wi(k) + di Wr(k), 16))``
+
+After stage 8, position q holds bin ``rev(q)``, the 8-bit reversal of q, scaled
+by 1/256. We call the primary's output Yp and the secondary's Ys, indexed by bin.
+
+Channel estimate and equalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For n = 0 to 126, ``G(n) = dp(n) Yp(b(n))`` on each rail, kept at 17 bits with no
+saturation. The estimate is smoothed over three subcarriers,
+
+``H(n) = sat(rnd(G(n - 1) + 2 G(n) + G(n + 1), 2))`` on each rail,
+
+where G(-1) is taken as G(0) and G(127) as G(126). The equalized secondary is
+real, since only its real part is searched:
+
+``E(n) = rnd(Re Ys(b(n)) Hr(n) + Im Ys(b(n)) Hi(n), 8)``
+
+which fits 25 bits. ``P = sum over n of (Hr(n)^2 + Hi(n)^2)`` is the estimate's
+energy, exact in 38 bits.
+
+Secondary search
+~~~~~~~~~~~~~~~~
+
+For each N1 from 0 to 335, ``R(N1) = sum over n of ds(n) E(n)``, exact in 32
+bits. The largest R wins, and among equal values the smallest N1. The winner
+gives N1, the cell identity ``3 N1 + N2`` and the secondary metric R.
+
+The sync standard lets the primary symbol be 0 or 3 dB above the secondary. The
+secondary is regenerated at gain 1 when ``8192 R >= 27 P`` (a ratio of 0.84,
+between 1 and 1/sqrt(2)), and at 1/sqrt(2) otherwise, which the RESULT flags.
+
+Regeneration
+~~~~~~~~~~~~
+
+Both symbols are rebuilt from the estimate in the bin domain and brought back to
+time by a 256-point radix-2 decimation-in-time inverse FFT, bit-reversed order in
+and natural order out, with no scaling:
+
+* primary bins: ``Zp(b(n)) = dp(n) H(n)``, with -32,768 negated to +32,768 where it
+  occurs, so a bin is 17 bits a rail
+* secondary bins: ``Zs(b(n)) = ds(n) H(n)`` at gain 1, or
+  ``ds(n) rnd(H(n) 23170, 15)`` on each rail at gain 1/sqrt(2)
+* every other bin is zero
+
+Stage s = 1 to 8 has span ``h = 1 << (s - 1)``. For each block start g (a multiple
+of 2h) and each j from 0 to h - 1, with ``i = g + j`` and ``k = j << (8 - s)``, the
+butterfly on ``u = X(i)`` and ``v = X(i + h)`` is
+
+* ``tr = rnd(vr Wr(k) + vi Wi(k), 15)`` and ``ti = rnd(vi Wr(k) - vr Wi(k), 15)``,
+  which is v times the conjugate twiddle, kept unsaturated
+* ``X(i) = sat(u + t)`` and ``X(i + h) = sat(u - t)`` on each rail
+
+Stage 1 takes its inputs from the bins above, so its u and v can be 17 bits.
+After stage 8, position i holds the regenerated sample rp(i) or rs(i) of the
+symbol's useful part.
+
+Residual
+~~~~~~~~
+
+The regenerated window r(m) is zero except on two spans. The primary span covers
+m from ``max(0, T - 18)`` to T + 255, with ``r(m) = rp((m - T) mod 256)``. The
+secondary span covers m from T + 530 to T + 803, with
+``r(m) = rs((m - T - 548) mod 256)``. A prefix that would start before sample 0
+is dropped. The residual is ``y(m) = sat(x(m) - r(m))`` on each rail, for all m.
+
+Units
+-----
+
+==============  ==========================================================  ===========
+Instance        Function                                                    Cells, est.
+==============  ==========================================================  ===========
+``u_capture``   stream handshake, two samples a macro word into set 0       800
+``u_window``    both sets (eight 256x64 macros), requests and read data     1,200
+``u_aligner``   two registered rows, 8-sample select, I+Q and I-Q,          3,000
+                broadcast register
+``u_corr``      3 x LAGS lanes, replica sign tables, accumulators           20,000
+``u_peak``      exact squared magnitude, running maximum                    3,000
+``u_xform``     transforms on two 256x32 macros, estimate, regeneration     7,000
+``u_sss``       24 hypotheses a sweep against shifted m-sequences           4,000
+``u_subtract``  row copy and residual, two samples a cycle                  600
+``u_seq``       window and pass control, packet decode and encode           2,000
+``u_link``      fab_clk side of both links, crossing FIFOs                  1,500
+==============  ==========================================================  ===========
+
+``LAGS`` is the number of lags that the correlator works on at once. The lanes
+are grouped by sector, LAGS to a sector. A group of LAGS lags starting at lag L0
+streams the 256 + LAGS - 1 samples from L0 onwards past all lanes, eight a cycle,
+which takes 33 cycles at LAGS 2, 4 and 8. Lane l of a sector adds the term of
+sample ``L0 + 8 c + e`` (cycle c, slot e) with replica index ``8 c + e - l``, or zero
+where that index lies outside 0 to 255.
+
+Memories
+--------
+
+==========================  =====  =============================================
+Macro                       Count  Contents
+==========================  =====  =============================================
+``fakeram_256x64``          4 + 4  set 0 and set 1: word r of macro m holds
+                                   samples 8r + 2m in [31:0] and 8r + 2m + 1 in
+                                   [63:32], so one row of a set is eight samples
+``fakeram7_256x32``         2      transform store: one complex value a word,
+                                   I or real part in [15:0]
+==========================  =====  =============================================
+
+Every macro sits behind a wrapper, ``ncs_sram_256x64`` or ``ncs_sram_256x32``,
+whose simulation model writes the word (the kit's model ORs it in) and gives the
+old word on the read data one cycle after an access with ``ce_in`` high. Each
+set macro has its own address, so eight consecutive samples from any even start
+can be read in one cycle.
+
+The transform store has a primary and a secondary region of 256 words. Primary
+position q is word q >> 1 of macro q mod 2, and secondary position q is word
+128 + (q >> 1) of macro (q + 1) mod 2. Two consecutive positions of one region,
+and the same position in both regions, are in different macros. A butterfly of
+span 2 or more has both operands in one macro, so those stages run two
+butterflies at once, one a macro, each as read, read, write, write.
+
+Pass schedule
+-------------
+
+=====================================  ===========  =================================
+Step                                   Cycles (4)   Note
+=====================================  ===========  =================================
+Primary search                         8,470        1,024 / LAGS groups of 33 cycles
+Forward transforms                     4,100        two symbols; stage 1 read from
+                                                    the set
+Estimate and equalization              300
+Secondary search                       1,980        14 sweeps of 24 hypotheses
+Regeneration                           4,250        secondary first, then primary
+Residual of the sync spans             300          two samples a cycle
+Result and hand-over                   100
+Total                                  19,500       limit 22,000
+=====================================  ===========  =================================
+
+The figures are for LAGS 4. At LAGS 8 the primary search takes about 4,300
+cycles and the pass about 15,300; LAGS 2 would take 28,000 and is ruled out.
+
+All 256 rows of the searched set are copied to the other set, a row a cycle,
+during stages 2 to 8 of the forward transforms, when nothing else reads the
+searched set. The subtractor then rewrites every word that a sync span touches,
+with r taken as zero outside the span. The residual path has four points: the
+set read (E0), the read registers (E1), the subtract result (E2) and the write
+(E3). Regenerated samples are read from the transform store ahead of time, so a
+row is written at most 6 cycles after its read, with no holding buffer.
+
+Microarchitecture
+-----------------
+
+Every main-domain unit has ``clk`` and ``rst_n``, the synchronized internal reset,
+which acts synchronously. Units with clock gates also take ``scan_en`` for the
+gates' test enable. Steps are started by a one-cycle ``*_start`` from the
+sequencer and end with a one-cycle ``*_done``. Outputs that carry a step's result
+hold from its done until the next start.
+
+Window requests
+~~~~~~~~~~~~~~~
+
+``ncs_pkg`` defines a macro request ``win_req_t`` of ``ce``, ``we``, ``addr[7:0]``
+and ``wd[63:0]``, and every client of the window drives a full request array
+``win_req_t [1:0][3:0]`` (set, macro), all zero while it is idle. The window ORs
+the clients' requests into one register in front of each macro, and registers
+each macro's read data. A request driven in cycle t is performed at the end of
+cycle t + 1, and its read data is in ``win_rd[set][macro]`` throughout cycle
+t + 3. The clients are:
+
+===============  ===========================================================
+Client           Use
+===============  ===========================================================
+``u_capture``    writes set 0
+``u_aligner``    reads the searched set for the primary search
+``u_xform``      reads the searched set for stage 1 of the forward transforms
+``u_subtract``   reads the searched set and writes the other for the row copy
+                 and the residual
+``u_seq``        reads a set for READ
+===============  ===========================================================
+
+Steps
+~~~~~
+
+===================  ======================================  ===========================================
+Step                 Start inputs                            Done outputs
+===================  ======================================  ===========================================
+capture              ``cap_start``                           ``cap_done``
+primary search       ``srch_start``, ``srch_set``            ``srch_done``, ``peak_timing[9:0]``,
+                                                             ``peak_nid2[1:0]``, ``peak_metric[49:0]``
+cancellation         ``canc_start``, ``canc_set``            ``canc_done``, ``sss_nid1[8:0]``,
+                     (searched), ``peak_timing``,            ``sss_metric[31:0]``, ``sss_low_gain``
+                     ``peak_nid2``
+===================  ======================================  ===========================================
+
+Cancellation covers the forward transforms, the estimate, the secondary search,
+regeneration, the row copy and the residual. ``u_xform`` owns the transform
+store and sequences ``u_sss`` and ``u_subtract`` itself.
+
+The sequencer reaches the link through the main side of the two crossing FIFOs
+in ``u_link``: ``cmd_word[31:0]``, ``cmd_avail`` and ``cmd_take`` for commands,
+``rpt_word[31:0]``, ``rpt_push`` and ``rpt_space`` for reports, and
+``fab_in_reset``, which is high while the fabric domain is in reset as seen from
+``clk``.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``fab_clk`` are asynchronous. The command and report FIFOs cross on
+Gray pointers through two-flop synchronizers. Every crossing path, pointer bits
+and FIFO words alike, is bounded by a maximum delay of 800 ps in both
+directions, under the shorter period, because a bound of one ``fab_clk`` period
+would let the bits of a ``clk`` pointer skew by more than a ``clk`` period.
+
+Each domain has two reset synchronizers (``ncs_reset_sync``), each two flip-flops
+with an asynchronous clear and a constant 1 at the input. One is cleared by its
+own port reset, and gives the domain's reset. The other is cleared when either
+port reset is low, and resets that domain's side of both crossing FIFOs, which
+are therefore empty while either domain is in reset. The clear acts at once, so
+a FIFO side stops before the other side's pointers move. Every other flip-flop
+resets synchronously, because no ASAP7 scan flop has an asynchronous clear. The
+main domain's reset is stretched to eight cycles after its synchronizer
+releases, and every clock gate is open while its domain is in reset, so each
+gated flop sees reset on several edges. In ``test_mode`` the synchronizers are
+bypassed.
+
+Clock gates (``ncs_clock_gate``, around the kit's ICG cell) stop the lanes, the
+transform unit and the secondary search when they are idle, with ``scan_en`` on
+the gate's test enable. Full scan uses 8 chains, 7 on ``clk`` and 1 on
+``fab_clk``, so no chain crosses a domain, and no chain ends on a synchronizer's
+first stage.
+
+Floorplan
+---------
+
+The outline starts at about 200 x 143 um, which is 1.4 to 1 at 46% utilization
+of standard cells and macros over the core, for about 6,500 um2 of cells and
+6,320 um2 of macros. It is recomputed from the trial netlist and fixed at RTL
+freeze.
+
+=====================================  ============================================
+Region                                 Place
+=====================================  ============================================
+Set 0                                  west part of the north edge, two pairs of
+                                       macros whose pin edges face a shared 5 um
+                                       channel (orientations MY and R0)
+Set 1                                  the same along the south edge, so that both
+                                       sets are equally far from the aligner
+Transform macros                       middle of the east edge, stacked, pins
+                                       facing west
+Capture, aligner, subtractor           west strip between the two sets, beside the
+                                       stream pins
+Correlator                             the center, three rows of LAGS lanes along
+                                       the broadcast bus from the aligner
+Peak search, transform, secondary      east of the lanes, beside the transform
+search                                 macros
+Sequencer, link                        north-east, under the link pins
+=====================================  ============================================
+
+The macros block M1 to M4 only, so signals cross them on M5 to M7. ``clk`` and
+``rst_n`` enter at the middle of the west edge, ``fab_clk`` and ``fab_rst_n`` at
+the north edge beside the link pins, and the scan ports along the south edge
+east of set 1. Edge pins are on M4 (west and east) and M5 (north and south).
