@@ -112,13 +112,15 @@ Word   Bits       Field
 2      [18]       secondary regenerated at gain 1/sqrt(2)
 2      [31:19]    zero
 3      [31:0]     secondary metric, signed
-4      [31:0]     clock cycles from the start of the pass to its result
+4      [31:0]     clock cycles from the start of the pass until its result
+                  is ready
 =====  =========  ==========================================================
 
 When no cell is found, word 0 still carries the timing and sector of the
 primary peak and word 1 and 2 its metric, while N_ID(1), the cell identity, the
 gain flag and the secondary metric are zero. Word 4 is a figure of the
-implementation, not of the model: it is at most 22,000 at every pass.
+implementation, not of the model. It leaves out any wait for room in the report
+FIFO, so it is at most 22,000 at every pass, with or without back-pressure.
 
 A SAMPLES packet holds the set's 2,048 samples in order, one a word, with I in
 [15:0] and Q in [31:16].

@@ -427,15 +427,21 @@ module ncs_seq
     end
   end
 
-  // pass cycle count, from the search start to the RESULT header
+  // pass cycle count
+  // It stops when the result is ready, so a wait for room in the report FIFO
+  // under back-pressure is not counted.
+  logic result_ready;
+
+  assign result_ready = (state == S_TEST && !found_now) || (state == S_CANCEL && canc_done);
+
   always_ff @(posedge clk) begin
     if (srch_start) begin
       pass_cycles <= 32'd1;
     end else begin
       pass_cycles <= pass_cycles + 1'b1;
     end
-    if (state == S_RESULT) begin
-      result_cycles <= pass_cycles;
+    if (result_ready) begin
+      result_cycles <= pass_cycles + 1'b1;
     end
   end
 
