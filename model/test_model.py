@@ -421,6 +421,32 @@ def test_threshold_case_ends_early():
     assert [p["found"] for p in second] == [False]
 
 
+BENCH_CASES = ("workload", "timings", "extremes", "gain3db", "threshold", "basic")
+
+
+def planted_peaks():
+    """(sector, timing mod 8) of every RESULT in the case files that finds a planted cell."""
+    covered = set()
+    for name in BENCH_CASES:
+        for k, window in enumerate(gen_cases.CASES[name].windows):
+            planted = {(cell.timing, cell.nid2, cell.nid1) for cell in window.cells}
+            lines = (REPO / "tests" / "cases" / name / f"result{k}.hex").read_text().split()
+            for word0 in lines[1::5]:
+                word0 = int(word0, 16)
+                timing, nid2, nid1 = word0 & 0x3FF, (word0 >> 10) & 3, (word0 >> 12) & 0x1FF
+                if word0 >> 31 and (timing, nid2, nid1) in planted:
+                    covered.add((nid2, timing % 8))
+    return covered
+
+
+def test_peaks_reach_every_lane():
+    # A correlator lane holds one sector and one lag mod LAGS, and the RESULT
+    # carries only the peak's metric, so every lane at LAGS 8 (and so at 4 and
+    # 2) must win a pass with a planted cell somewhere.
+    missing = {(nid2, lane) for nid2 in range(3) for lane in range(8)} - planted_peaks()
+    assert not missing, f"no planted peak at (sector, timing mod 8) {sorted(missing)}"
+
+
 def test_cases_match_generator():
     result = subprocess.run([sys.executable, str(MODEL / "gen_cases.py"), "--check"],
                             cwd=REPO, capture_output=True, text=True)
