@@ -1165,6 +1165,22 @@ module ncs_tb;
     wait_idle("main reset during a pass", 20.0);
     ready_forbidden = 1'b0;
 
+    // During the secondary search of pass 0, 13,800 cycles into the pass by the
+    // plan's schedule, so that the next window must start its search afresh
+    send_config(passes, threshold);
+    send_start();
+    stream(0);
+    wait_captures(captures_done + 1, budget(0, 1, 0));
+    repeat (13800) @(posedge clk);
+    main_reset_assert();
+    ready_forbidden = 1'b1;
+    send_status();
+    main_reset_release();
+    expect_link_status(1'b0, 1'b0);
+    expect_status(4, 0, 1'b0);
+    wait_idle("main reset during the secondary search", 20.0);
+    ready_forbidden = 1'b0;
+
     // After the header of a CONFIG: the body words, shaped like STATUS and
     // START headers, must be dropped
     send(header(CMD_CONFIG, 8'd0, 16'd2));
