@@ -320,6 +320,35 @@ the gate's test enable. Full scan uses 8 chains, 7 on ``clk`` and 1 on
 ``fab_clk``, so no chain crosses a domain, and no chain ends on a synchronizer's
 first stage.
 
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the part of a period that the logic outside the block takes,
+counted from the mean clock arrival at our registers. Each input and output is
+driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF, and its minimum delay
+is 0. The constraints have two modes. In operation ``scan_en`` and
+``test_mode`` are held low, and in shift both are held high and both clocks run
+at 10 ns.
+
+====================================  =======  =========  ========
+Ports                                 Clock    Operation  Shift
+====================================  =======  =========  ========
+``smp_*``                             clk      330 ps     330 ps
+``cmd_*``, ``rpt_*``                  fab_clk  900 ps     900 ps
+``scan_in[6:0]``, ``scan_out[6:0]``   clk      330 ps     3,000 ps
+``scan_in[7]``, ``scan_out[7]``       fab_clk  900 ps     3,000 ps
+====================================  =======  =========  ========
+
+In operation the scan pins are ordinary pins on the south edge, and we give
+each the budget of the interface on its clock, the stream's for chains 0 to 6
+and the link's for chain 7. A scan port then can't become the one loose path of
+its clock, and the layout repairs it like the other ports. In shift the tester
+gets 3,000 ps in and out, which still leaves about 7 ns of the 10 ns period
+between a scan port and the first or last flop of its chain. The other ports
+keep their operating budgets in shift, which the slower clocks meet easily, so
+that nothing is left unconstrained. The port resets have no budget. Like the
+crossings, they are bounded by a maximum delay of 800 ps with no hold check.
+
 Floorplan
 ---------
 

@@ -1,0 +1,3 @@
+# Board drive and load, clocks included
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
