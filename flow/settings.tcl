@@ -1,0 +1,61 @@
+# Layout settings for ncs, by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeram7_256x32.lef]
+
+# Slow corner (SS, 0.63 V, 100 C)
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
+
+# Cells that no step may add. DFFHQx4 has no scan twin, and the x1p and xp
+# cells are barred, as in the kit's own flow, to ease routing.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Every run
+set threads 8
+
+# Floorplan
+set top ncs
+set site asap7sc7p5t
+set utilization 0.46
+set aspect_ratio 1.4
+set core_margin 2.16
+set macro_halo 2.16
+set pair_channel 5.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 5.4
+
+# Pins
+set side_pin_layer M4
+set edge_pin_layer M5
+
+# Scan
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_cell SDFHx1_ASAP7_75t_L
+set scan_buffer BUFx2_ASAP7_75t_L
+# Chains per clock domain, numbered in this order: 0 to 6 on clk, 7 on fab_clk
+set scan_chains {clk 7 fab_clk 1}
+set scan_band 5.4
+
+# Placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
