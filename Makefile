@@ -1,0 +1,61 @@
+# Gannett-NCS build
+
+TOP := ncs
+LAGS ?= 4
+BUILD := build/$(TOP)
+STAMP := python3 scripts/stamp.py
+
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC := constraints/flow.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+
+.DEFAULT_GOAL := ci
+
+include $(wildcard tools/*.mk)
+include flow/flow.mk
+
+.PHONY: ci synth equiv early
+
+ci: synth floorplan place equiv early bench
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints LAGS=$(LAGS) SYNTH=$(SYNTH)
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@if [ -f $(SYNTH_NETLIST) ] && $(STAMP) check $(SYNTH_DIR)/stamp $(SYNTH_INPUTS); then \
+	  echo "synth: inputs unchanged"; \
+	else \
+	  rm -f $(SYNTH_DIR)/stamp; \
+	  $(synth-run); \
+	  cp $(SYNTH_SDC) $(SYNTH_DIR)/$(TOP).sdc && \
+	  $(STAMP) write $(SYNTH_DIR)/stamp $(SYNTH_INPUTS); \
+	fi
+	@sed -n 's/^Note: \[FLOW-040\] /synth: /p' $(SYNTH_DIR)/synth.log
+
+# Equivalence of the last netlist with the RTL
+EQ_NETLIST ?= $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQ_WORK ?= $(realpath build)/$(TOP)/equiv
+EQ_INPUTS = $(RTL_LIST) $(RTL_FILES) $(EQ_NETLIST) $(SYNTH_DIR)/stages tools/equiv_job.yaml.in tools/drop_ports.py LAGS=$(LAGS)
+
+EQ_BEFORE = $(if $(filter $(PLACED_NETLIST),$(EQ_NETLIST)),place,synth)
+
+equiv: $(EQ_BEFORE)
+	@if $(STAMP) check $(EQ_WORK)/stamp $(EQ_INPUTS); then \
+	  echo "equiv: inputs unchanged since the last pass"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-now; \
+	fi
+
+.PHONY: equiv-now
+equiv-now:
+	@$(equiv-run)
+	@$(STAMP) write $(EQ_WORK)/stamp $(EQ_INPUTS)
+
+# Constraints and taps of the placed layout
+early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
