@@ -20,7 +20,18 @@ include flow/flow.mk
 
 .PHONY: ci synth equiv early
 
-ci: synth floorplan place equiv early bench
+ci: model-check function bench-allones synth floorplan place equiv early
+
+# Model tests, and the generated tables and cases against their generators
+.PHONY: model-check function
+model-check:
+	python3 -m pytest -q model
+	python3 model/gen_tables.py --check
+	python3 model/gen_cases.py --check
+
+# Sign-off function checks that need only the sources: the bench and mutants
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints LAGS=$(LAGS) SYNTH=$(SYNTH)
