@@ -29,9 +29,9 @@ model-check:
 	python3 model/gen_tables.py --check
 	python3 model/gen_cases.py --check
 
-# Sign-off function checks that need only the sources: the bench and mutants
+# Sign-off function checks that need only the sources: bench, coverage, mutants
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints LAGS=$(LAGS) SYNTH=$(SYNTH)

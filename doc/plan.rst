@@ -161,21 +161,30 @@ is dropped. The residual is ``y(m) = sat(x(m) - r(m))`` on each rail, for all m.
 Units
 -----
 
-==============  ==========================================================  ===========
-Instance        Function                                                    Cells, est.
-==============  ==========================================================  ===========
-``u_capture``   stream handshake, two samples a macro word into set 0       800
-``u_window``    both sets (eight 256x64 macros), requests and read data     1,200
-``u_aligner``   two registered rows, 8-sample select, I+Q and I-Q,          3,000
-                broadcast register
-``u_corr``      3 x LAGS lanes, replica sign tables, accumulators           20,000
-``u_peak``      exact squared magnitude, running maximum                    3,000
-``u_xform``     transforms on two 256x32 macros, estimate, regeneration     7,000
-``u_sss``       24 hypotheses a sweep against shifted m-sequences           4,000
-``u_subtract``  row copy and residual, two samples a cycle                  600
-``u_seq``       window and pass control, packet decode and encode           2,000
-``u_link``      fab_clk side of both links, crossing FIFOs                  1,500
-==============  ==========================================================  ===========
+==============  =======================================================  =======  ===========
+Instance        Function                                                 Planned  Synthesized
+==============  =======================================================  =======  ===========
+``u_capture``   stream handshake, two samples a macro word into set 0    800      330
+``u_window``    both sets (eight 256x64 macros), requests and read data  1,200    3,276
+``u_aligner``   8-sample select, I+Q and I-Q, broadcast register         3,000    2,291
+``u_corr``      3 x LAGS lanes, replica sign tables, accumulators        20,000   25,301
+``u_peak``      exact squared magnitude, running maximum                 3,000    3,124
+``u_xform``     transforms on two 256x32 macros, estimate, regeneration  7,000    8,673
+``u_sss``       24 hypotheses a sweep against shifted m-sequences        4,000    7,163
+``u_subtract``  row copy and residual, two samples a cycle               600      1,405
+``u_seq``       window and pass control, packet decode and encode        2,000    1,449
+``u_link``      fab_clk side of both links, crossing FIFOs               1,500    2,675
+top             reset synchronizer and stretch                                    878
+Total                                                                    43,100   56,565
+==============  =======================================================  =======  ===========
+
+The synthesized counts are from the trial synthesis at LAGS 4 (run record
+2026-12-19-synthesis-lags), with every register kept and the flops mapped to
+ones that have a scan twin. They are 31% above the plan, mostly in the lanes,
+in flops with hold enables (ASAP7 has no enable flop, so each takes a mux) and
+in the secondary search's 24 accumulators. Placement brings the block to about
+63,000 instances with taps and buffers, against 50,000 planned, and LAGS 8
+would have come to about 90,000, so ``LAGS`` is 4.
 
 ``LAGS`` is the number of lags that the correlator works on at once. The lanes
 are grouped by sector, LAGS to a sector. A group of LAGS lags starting at lag L0
@@ -352,9 +361,11 @@ crossings, they are bounded by a maximum delay of 800 ps with no hold check.
 Floorplan
 ---------
 
-The outline starts at about 200 x 143 um, which is 1.4 to 1 at 46% utilization
-of standard cells and macros over the core, for about 6,500 um2 of cells and
-6,320 um2 of macros. It is recomputed from the trial netlist and fixed at RTL
+The outline is computed by the floorplan script at 1.4 to 1 and 46%
+utilization of standard cells and macros over the core. With the trial
+netlist's 8,037 um2 of cells and the 6,320 um2 of macros the core is
+208.872 x 147.960 um and the die 213.192 x 152.280 um (32,465 um2), against
+about 200 x 143 um planned for 6,500 um2 of cells. The outline is fixed at RTL
 freeze.
 
 =====================================  ============================================
