@@ -183,7 +183,9 @@ Resets
 
 Each reset asserts asynchronously at its port and is released inside the block
 through a synchronizer in its own clock domain. Each domain also sees the other
-domain's reset.
+domain's reset. At power-up both resets must be asserted, because the link's
+registers are cleared by ``fab_rst_n`` alone, so ``rpt_valid`` and ``rpt_data``
+are undefined until ``fab_rst_n`` has been low.
 
 ========================  =====================================================
 While                     Behaviour
