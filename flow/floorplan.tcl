@@ -46,6 +46,7 @@ set store_height [expr {double([$store_master getHeight]) / $dbu}]
 # keeps it on the sites.
 set macro_step_y 2.16
 set macro_step_x $site_width
+set m4_spacing [expr {double([[[ord::get_db_tech] findLayer M4] getSpacing]) / $dbu}]
 proc snap {value step direction} {
   set units [expr {$value / $step}]
   if {$direction eq "up"} {
@@ -126,8 +127,10 @@ foreach set_index {0 1} {
       set x [snap [expr {$channel_x + $pair_channel}] $macro_step_x up]
       lappend channels [list $channel_x $y $x [expr {$y + $set_height}]]
     } else {
+      # Back to back, the pairs' full-size M4 obstructions need the M4 spacing
+      # between them, or the router marks every supply bar of both macros.
       put_macro $inst $x $y R0
-      set x [snap [expr {$x + $set_width}] $macro_step_x up]
+      set x [snap [expr {$x + $set_width + $m4_spacing}] $macro_step_x up]
     }
   }
   set set_east($set_index) $x

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Share of SLVT cells among the placed standard cells of a DEF.
+
+usage: vt_share.py DEF [--limit PERCENT]
+
+Cells are told apart by the kit's name endings (_L, _R, _SL). Taps, fillers
+and decaps are left out, and so are macros. The share is by count, and the
+share of area follows for information when the cell LEFs are given. The
+script exits 1 above the limit (32% by default) and 2 on a DEF it can't read.
+"""
+
+import argparse
+import re
+import sys
+
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def placed_cells(path):
+    """Master names of the placed or fixed components."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"vt_share: {error}")
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        print(f"vt_share: {path} has no COMPONENTS section")
+        sys.exit(2)
+    entries = re.findall(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(2), re.S | re.M)
+    if len(entries) != int(section.group(1)):
+        print(f"vt_share: {path} declares {section.group(1)} components and lists {len(entries)}")
+        sys.exit(2)
+    masters = []
+    for name, master, rest in entries:
+        if not re.search(r"\+\s+(PLACED|FIXED)", rest):
+            print(f"vt_share: {name} is not placed")
+            sys.exit(2)
+        masters.append(master)
+    return masters
+
+
+def cell_areas(lefs):
+    areas = {}
+    for path in lefs:
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                              open(path).read(), re.S | re.M):
+            areas[name] = float(width) * float(height)
+    return areas
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--limit", type=float, default=32.0)
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the share of area")
+    args = parser.parse_args()
+
+    counts = {flavour: 0 for flavour in FLAVOURS.values()}
+    areas = {flavour: 0.0 for flavour in FLAVOURS.values()}
+    sizes = cell_areas(args.lef)
+    others = set()
+    for master in placed_cells(args.def_file):
+        if PHYSICAL.match(master):
+            continue
+        found = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
+        if not found:
+            others.add(master)
+            continue
+        flavour = FLAVOURS[found.group(1)]
+        counts[flavour] += 1
+        if args.lef:
+            if master not in sizes:
+                print(f"vt_share: {master} is in no LEF given")
+                sys.exit(2)
+            areas[flavour] += sizes[master]
+
+    total = sum(counts.values())
+    if not total:
+        print("vt_share: no standard cells found")
+        sys.exit(2)
+    for flavour in FLAVOURS.values():
+        line = f"{flavour:5s} {counts[flavour]:7d} cells  {100.0 * counts[flavour] / total:5.1f} %"
+        if args.lef:
+            line += f"  {areas[flavour]:9.1f} um2  {100.0 * areas[flavour] / sum(areas.values()):5.1f} % of area"
+        print(line)
+    print(f"other masters left out: {', '.join(sorted(others)) or 'none'}")
+    share = 100.0 * counts["SLVT"] / total
+    verdict = "ok" if share <= args.limit else "FAIL"
+    print(f"{verdict}  SLVT share {share:.1f} % of {total} cells (limit {args.limit:g} %)")
+    return 0 if share <= args.limit else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
