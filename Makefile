@@ -70,3 +70,15 @@ equiv-now:
 # Constraints and taps of the placed layout
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
+
+# Whole sign-off: the layout to GDS from the committed files, the project's
+# own checks, then every check of signoff. Each is run even when an earlier one
+# fails, and the target fails if any did.
+.PHONY: signoff
+signoff: final
+	@failed=""; \
+	for check in final-checks place-check scan-shift reset-xcheck; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
