@@ -88,3 +88,4 @@ place-picture: place-detail
 
 # Clock tree, routing and the final views
 -include flow/stages.mk
+-include flow/views.mk

@@ -1,0 +1,199 @@
+Gannett-NCS integration
+=======================
+
+The modem top takes ``ncs`` as a hardened block: a routed ASAP7 layout with its
+own power grid up to M9, its signal pins on M4 and M5 at the west, north and
+south edges, and timing models at the slow and fast corners. The top places it,
+straps its supply, wires its pins from outside, and clocks it with a tree
+balanced to the block's insertion. The behaviour at the ports is given in the
+interface specification. The figures below are from the first whole sign-off
+run (run record 2026-12-20-signoff-1) and from the views that ``make views``
+writes.
+
+Outline
+-------
+
+=============================  ===============================================
+Figure                         Value
+=============================  ===============================================
+Die                            213.192 x 152.280 um (32,465 um2), origin at
+                               the lower left corner
+Core                           208.872 x 147.960 um, 2.16 um inside the die
+Cells, utilization             60,200 placed cells, 50.4% of the core
+Macros inside                  eight ``fakeram_256x64`` along the north and
+                               south edges, two ``fakeram7_256x32`` at the
+                               east edge
+Layers                         M1 to M7 for signals, M8 and M9 for supply only
+=============================  ===============================================
+
+The views describe the block in orientation R0, and every coordinate on this
+page is relative to its lower left corner.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are each one pin of ten vertical M9 straps and seven
+horizontal M8 straps, all 1.6 um wide at a pitch of 21.6 um. The M9 straps run
+from y = 2.151 um to y = 150.129 um, and the M8 straps across nearly the full
+width.
+
+======  =================================  =================================
+Net     M9 straps, left edge x (um)        M8 straps, lower edge y (um)
+======  =================================  =================================
+VDD     7.26 + 21.6 k, k = 0 to 9          7.26 + 21.6 k, k = 0 to 6
+VSS     4.06 + 21.6 k, k = 0 to 9          4.06 + 21.6 k, k = 0 to 6
+======  =================================  =================================
+
+The abstract closes M1 to M7 over the whole outline and leaves M8 and M9 free
+apart from these pins. The top can therefore route signals across the block on
+M8 and M9, between the straps, and on no lower layer. The top must strap its
+M9 grid over the block onto the M9 pins, along their full length, because the
+block's drop was measured with each rail fed along its M9 pins. The M8 pins can
+also take vias from top M9 straps that cross them between the block's own M9
+straps.
+
+The limit on static drop is 3% of the supply on each rail, and it is shared
+between the levels. The block takes 2.15% of it, so the top's grid must bring
+the supply to the block's M9 pins with no more than 0.85% of drop (about
+6 mV).
+
+================================================  ======================
+Figure                                            Value
+================================================  ======================
+Power on the workload                             69.9 mW, 47.2 mW of it
+                                                  the macros' stated
+                                                  power
+Block's own static drop, fed along its M9 pins    2.15% (15.1 mV)
+Limit on each rail, block and top together        3%
+Left for the top's grid                           0.85%
+================================================  ======================
+
+Pins
+----
+
+Every signal pin is a shape of 0.024 x 0.084 um on the outline. The top's wire
+must reach it from outside the block on the pin's own layer, since the block's
+area is closed on M1 to M7. The pin file gives the position of each pin.
+
+======  =====  ==================================================  ====  =====================
+Edge    Layer  Ports                                               Pins  Along the edge (um)
+======  =====  ==================================================  ====  =====================
+west    M4     ``clk``, ``rst_n``, ``smp_*``                       36    y = 75.948 to 101.052
+north   M5     ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``rpt_*``    70    x = 132.924 to 139.548
+south   M5     ``test_mode``, ``scan_en``, ``scan_in``,            18    x = 83.484 to 135.324
+               ``scan_out``
+east                                                               0
+======  =====  ==================================================  ====  =====================
+
+Clocks
+------
+
+``clk`` and ``fab_clk`` are asynchronous to each other, and the top must treat
+them so. Every crossing between them lies inside the block.
+
+===========  ===========  ==================  ==================  =====================
+Clock        Frequency    Insertion at SS     Insertion at FF     Skew at SS and FF
+===========  ===========  ==================  ==================  =====================
+``clk``      1.125 GHz    248.5 ps            153.3 ps            52.2 and 26.3 ps
+``fab_clk``  500 MHz      90.5 ps                                 3.1 ps at SS
+===========  ===========  ==================  ==================  =====================
+
+The insertion of ``clk`` is taken to the latest sink, and its skew over every
+sink, the macros' clock pins included. The port budgets count from the mean
+clock arrival at the block's registers, so the front end balances its tree to
+the same target, and its registers at the ``smp_*`` ports are clocked as late
+as ours. The timing models give the block's tree as the clock tree paths of
+``clk`` and ``fab_clk``, for a tree builder that reads them.
+
+Port budgets
+------------
+
+A port budget is the part of a period that the logic outside the block may
+take, counted from the mean clock arrival at the block's registers. Each input
+and output was closed with a ``BUFx2_ASAP7_75t_L`` driving it and 10 fF of load,
+and with a minimum delay of 0.
+
+====================================  =======  =========  ========
+Ports                                 Clock    Operation  Shift
+====================================  =======  =========  ========
+``smp_*``                             clk      330 ps     330 ps
+``cmd_*``, ``rpt_*``                  fab_clk  900 ps     900 ps
+``scan_in[6:0]``, ``scan_out[6:0]``   clk      330 ps     3,000 ps
+``scan_in[7]``, ``scan_out[7]``       fab_clk  900 ps     3,000 ps
+====================================  =======  =========  ========
+
+The port resets have no budget. Inside the block they are bounded by a maximum
+delay of 800 ps with no hold check, which the timing models turn into setup
+checks of ``rst_n`` and ``fab_rst_n`` against both clocks. The top should bound
+its reset paths in the same way rather than time them against a clock.
+
+Reset and test
+--------------
+
+Both resets must be asserted at power-up, because the link's registers are
+cleared by ``fab_rst_n`` alone. Each reset asserts asynchronously and is
+released inside the block through synchronizers in both clock domains. A
+single cycle low of its clock is enough to reset a domain.
+
+``test_mode`` and ``scan_en`` must be held low in operation. In shift both are
+high and both clocks run at 10 ns. ``test_mode`` bypasses the reset
+synchronizers, so the tester drives the resets straight from the ports. The
+block has eight scan chains, none of which crosses a clock domain. Every scan
+flop shifts its bit out inverted, so a chain of odd length inverts from
+``scan_in`` to ``scan_out``.
+
+======  ===========  ======  ============================
+Chain   Clock        Flops   ``scan_out`` against
+                             ``scan_in``
+======  ===========  ======  ============================
+0 to 3  ``clk``      1,434   as shifted in
+4 to 6  ``clk``      1,433   inverted
+7       ``fab_clk``  394     as shifted in
+======  ===========  ======  ============================
+
+Views
+-----
+
+``make views`` writes the views from the routed database into
+``build/ncs/views`` and checks them against the ports of the RTL top. The check
+report and the constraints that the models were written from are in
+``build/ncs/views_work``.
+
+====================================  ====================================================
+File                                  Contents
+====================================  ====================================================
+``ncs.lef``                           abstract: outline, signal pins, ``VDD`` and ``VSS``
+                                      on M8 and M9, M1 to M7 closed
+``ncs_ss.lib``, ``ncs_ff.lib``        timing model, cell ``ncs``, at SS (0.63 V, 100 C)
+                                      and FF (0.77 V, 0 C)
+``ncs.v``                             final netlist, without taps and fillers
+``ncs_ss.spef``, ``ncs_ff.spef``      parasitics of the routed layout
+``ncs_func.sdc``, ``ncs_shift.sdc``   constraints of each mode, standalone
+``ncs.gds``                           layout
+``ncs_pins.csv``                      port, direction, edge, layer and the center of the
+                                      pin shape (``x_um``, ``y_um``)
+====================================  ====================================================
+
+Each model is written in a session with only its own corner loaded, so the
+fast model has the fast clock-to-output. The models are written from the
+operating constraints without their driving cells, so that no arc includes the
+driving cell of the clock port. Their setup and hold checks include the block's
+on-chip derates, while their clock-to-output and clock tree delays don't, so
+the top derates the cell delays of ``ncs`` as it does for its other cells. Each
+output has an early and a late clock-to-output arc, and the early one carries
+an ``sdf_cond``.
+
+Both SPEF files hold the same extraction, because the kit has one set of
+extraction rules. The standalone constraints take the clocks as propagated and
+name, for each clock, the clock pin of the register that the port budgets count
+from, chosen at SS. They are written in Tcl, as the sign-off tools read them.
+
+Estimates
+---------
+
+Timing through the SRAM macros rests on their typical-only views with a 10%
+derate, and the same view serves both corners, so every path through them is an
+estimate. The kit has no layout of the macros, so their cells are empty in the
+GDS, and DRC and LVS took them as black boxes with their LEF pins. The top's
+own DRC and LVS have to do the same. The power of each macro is its stated
+figure, 2.0 mW for a ``fakeram_256x64`` and 1.2 mW for a ``fakeram7_256x32``.

@@ -1,0 +1,35 @@
+# Hand-off views of the routed $(TOP) for the modem top. Included from
+# flow/flow.mk, whose flow-stage and flow-check it uses.
+
+FLOW_VIEWS := $(FLOW_OUT)/views
+FLOW_VIEWS_WORK := $(FLOW_OUT)/views_work
+VIEWS_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef constraints
+
+.PHONY: views views-ss views-ff views-copies views-check
+
+views: views-check
+
+# Timing model at each corner, in a session of its own. The slow session also
+# writes the abstract, the pin file and the standalone constraints.
+views-ss: private FLOW_ENV += VIEWS_CORNER=ss
+views-ss: finish
+	$(call flow-stage,views-ss,flow/views.tcl,$(FLOW_VIEWS)/$(TOP)_ss.lib,$(VIEWS_INPUTS) VIEWS_CORNER=ss)
+
+views-ff: private FLOW_ENV += VIEWS_CORNER=ff
+views-ff: finish
+	$(call flow-stage,views-ff,flow/views.tcl,$(FLOW_VIEWS)/$(TOP)_ff.lib,$(VIEWS_INPUTS) VIEWS_CORNER=ff)
+
+# Netlist, GDS and parasitics as the flow wrote them. The kit has one set of
+# extraction rules, so both corners get the same SPEF.
+views-copies: finish gds
+	@mkdir -p $(FLOW_VIEWS)
+	@for pair in $(TOP).v:$(TOP).v $(TOP).gds:$(TOP).gds $(TOP).spef:$(TOP)_ss.spef $(TOP).spef:$(TOP)_ff.spef; do \
+	  from=$(FLOW_FINAL)/$${pair%%:*}; to=$(FLOW_VIEWS)/$${pair##*:}; \
+	  cmp -s $$from $$to || { cp $$from $$to && echo "views-copies: $$to"; } || exit 1; \
+	done
+
+VIEWS_FILES = $(addprefix $(FLOW_VIEWS)/$(TOP), .lef _ss.lib _ff.lib _pins.csv .v _ss.spef _ff.spef _func.sdc _shift.sdc .gds)
+VIEWS_CHECK = python3 scripts/check_views.py --rtl rtl/$(TOP).sv --views $(FLOW_VIEWS)
+
+views-check: views-ss views-ff views-copies
+	$(call flow-check,views-check,$(VIEWS_CHECK),$(FLOW_VIEWS_WORK)/check.rpt,$(VIEWS_FILES) rtl/$(TOP).sv scripts/check_views.py)
