@@ -45,8 +45,9 @@ VSS     4.06 + 21.6 k, k = 0 to 9          4.06 + 21.6 k, k = 0 to 6
 ======  =================================  =================================
 
 The abstract closes M1 to M7 over the whole outline and leaves M8 and M9 free
-apart from these pins. The top can therefore route signals across the block on
-M8 and M9, between the straps, and on no lower layer. The top must strap its
+apart from these pins. No signal of the top crosses the block, since M8 and M9
+carry supply only, and the free space on them is for the top's straps. The top
+must strap its
 M9 grid over the block onto the M9 pins, along their full length, because the
 block's drop was measured with each rail fed along its M9 pins. The M8 pins can
 also take vias from top M9 straps that cross them between the block's own M9
