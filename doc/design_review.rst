@@ -60,7 +60,8 @@ checks by their group.
      - Every gate open while its domain is in reset; the main reset stretched
        to eight cycles.
      - ``make bench-allones`` (every register and memory starting at ones);
-       gate-level runs of sign-off (later)
+       sign-off's gatesim on both netlists from all-ones and random starts;
+       ``make reset-xcheck`` on the routed netlist
    * - DR-06
      - Rows that a sync span only partly covers were written by neither the
        row copy nor the subtract.
