@@ -365,8 +365,17 @@ The outline is computed by the floorplan script at 1.4 to 1 and 46%
 utilization of standard cells and macros over the core. With the trial
 netlist's 8,037 um2 of cells and the 6,320 um2 of macros the core is
 208.872 x 147.960 um and the die 213.192 x 152.280 um (32,465 um2), against
-about 200 x 143 um planned for 6,500 um2 of cells. The outline is fixed at RTL
-freeze.
+about 200 x 143 um planned for 6,500 um2 of cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of the first whole sign-off run (run record
+2026-12-20-signoff-1), and with it the outline: a die of 213.192 x 152.280 um
+(32,465 um2) and a core of 208.872 x 147.960 um, 1.4 to 1 at 46.5% starting
+utilization. From here on, an RTL change needs a reason from a report, a
+review finding or a failing test, and is named with that reason in its
+commit.
 
 =====================================  ============================================
 Region                                 Place

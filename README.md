@@ -8,41 +8,49 @@ residual again, for up to four passes a window. It is one flat ASAP7 block,
 `ncs`, with ten SRAM macros, at 1.125 GHz at the slow corner, configured and
 read over a 500 MHz command and report link.
 
-![Placed layout](runs/ncs_placed.png)
+![Routed layout](runs/ncs_routed.png)
 
-The placed trial layout: set 0 and set 1 of the window along the north and
-south edges, the transform store at the east edge, the correlator in the
-middle (run 2026-12-20-trial-place).
+The routed layout: set 0 and set 1 of the window along the north and south
+edges, the transform store at the east edge, the correlator in the middle,
+M2 to M7 signal wiring over it (run 2026-12-20-signoff-1).
 
 ## Status
 
-The RTL, the bit-exact model, the testbench and the flow through placement are
-complete at full size. The design is **not signed off**: there is no clock
-tree, routing or GDS yet, so the layout, timing and deck checks of `signoff`
-are open and listed in `signoff/pending`. The figures below come from commit
-4ccc526 (CI's run on a clean checkout) unless a row says otherwise.
+**Signed off.** A whole `signoff run` of the routed layout gave SIGNOFF PASS,
+with every check passed in both modes (`func` and `shift`) at SS, TT and FF
+with extracted parasitics (run 2026-12-20-signoff-2), and the project's own
+checks of the targets that `signoff` does not measure pass too. The layout was
+built by `make signoff` at commit b347d51; the commits since then change only
+documents, the pending list and the hand-off views. The RTL is frozen, and
+`signoff/pending` is empty.
+
+Closed: specification, review table, model and cases, RTL at LAGS 4, bench,
+coverage, mutants, constraints in both modes, floorplan, power grid, scan,
+placement, clock tree, routing, GDS, hand-off views and the whole sign-off.
+Open: nothing is listed. What remains an estimate is named below the table.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV | +9.2 ps WNS, 0 TNS at placement, ideal clocks | 2026-12-20-trial-place |
-| Hold at SS and FF, 8 ps uncertainty | met | not run (no clock tree) | |
-| Fabric clock | 2.0 ns, crossings bounded at 800 ps | constrained, sdc and constrained checks pass in both modes | `signoff --early` in CI |
-| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | bench `test=workload` in CI |
-| Results against the model | bit-exact | every RESULT and read-back set exact in 9 runs | bench in CI |
-| Main clock insertion and skew | 350 ps and 80 ps | not run (no clock tree) | |
-| Outline | 1.4 to 1 at 46% utilization | 1.400, 46.5%; die 213.192 x 152.280 um | 2026-12-20-trial-place |
-| Cells | about 50,000 placed | 56,565 synthesized, about 63,000 placed | 2026-12-19-synthesis-lags |
-| SLVT share | at most 32% | 4.1% of placed cells | 2026-12-20-trial-place |
-| Signal layers | M1 to M7 | flow setting; not routed yet | |
-| Static IR drop | 3% a rail | not run | |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.4%; 26 of 30 and 14 of 20 | bench and mutants in CI |
-| Equivalence | placed netlist equal to the RTL | proved in 28 s | CI |
+| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV | +47.2 ps worst setup slack (sign-off, extracted) | 2026-12-20-signoff-1 |
+| Hold at SS and FF, 8 ps uncertainty | met | +8.1 ps worst (FF) | 2026-12-20-signoff-1 |
+| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | 2026-12-20-signoff-1 |
+| Scan shift | 100 MHz | +147.0 ps setup at SS; 8 chains shift intact | 2026-12-20-signoff-1 |
+| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | bench `test=workload` |
+| Results against the model | bit-exact | every RESULT and read-back set exact in 9 runs, RTL and both netlists | bench, gatesim |
+| Main clock insertion and skew | 350 ps and 80 ps | 248.5 ps and 52.2 ps at SS over every sink with the macros (153.3 and 26.3 ps at FF) | 2026-12-20-signoff-1 |
+| Outline | 1.4 to 1 at 46% utilization | 1.400, 46.5%; die 213.192 x 152.280 um | 2026-12-20-signoff-1 |
+| Cells | about 50,000 placed | 56,555 synthesized, 60,200 placed | 2026-12-20-signoff-1 |
+| SLVT share | at most 32% | 7.3% of placed cells | 2026-12-20-signoff-1 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | 2026-12-20-signoff-1 |
+| Static IR drop | 3% a rail | 2.15% | 2026-12-20-signoff-1 |
+| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean with the macros as black boxes | 2026-12-20-signoff-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.4%; 26 of 30 and 14 of 20 | 2026-12-20-signoff-1 |
+| Power on the workload | none | 69.9 mW, 47.2 mW of it the macros' stated power | 2026-12-20-signoff-1 |
 
-Closed: specification, review table, model and cases, RTL at LAGS 4, bench,
-mutants, coverage, constraints in both modes, floorplan, power grid, scan
-insertion and placement. Open: clock tree, routing, GDS, and a whole sign-off
-run in both modes, with the clock, IR-drop and hold targets that depend on
-them.
+Timing through the fakeram macros rests on their typical-only views with a 10%
+derate, so those paths are estimates. The kit has no layout of the macros, so
+DRC and LVS take them as black boxes. The RTL is frozen, with the outline, as
+the plan says under RTL freeze.
 
 ## Using the repository
 
@@ -56,6 +64,18 @@ all-ones start, synthesis, the layout flow through placement with its
 floorplan and scan check, the equivalence check of the placed netlist against
 the RTL, and `signoff run --early` on the placed layout. It takes about 20
 minutes on 8 threads.
+
+    make signoff
+
+runs outside CI. It rebuilds the block from synthesis to GDS, runs the
+project's own checks (clock insertion and skew over every sink, SLVT share,
+outline, floorplan and scan targets, a scan shift through every chain, and a
+four-state reset check) and then a whole `signoff run` in both modes. It takes
+about 45 minutes. The scripts are described in `scripts/README.rst` and
+`flow/README.rst`. `make views` then writes the hand-off views (abstract LEF,
+Liberty at SS and FF, netlist, SPEF, SDC of both modes, GDS and the pin
+placement) into `build/ncs/views`, and `doc/integration.rst` tells the modem
+top how to use them.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 four tools for synthesis, place and route, simulation and equivalence, which
