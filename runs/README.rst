@@ -13,6 +13,7 @@ Record                      Stage       WNS (ps)   TNS      Hold    Overflow  DR
 2026-12-20-trial-place      placement   +9.2       0                                 8,916 / 6,320
 2026-12-20-signoff-1        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
 2026-12-20-signoff-2        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
+2026-12-20-signoff-3        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
 ==========================  ==========  =========  =======  ======  ========  =====  ==========================
 
 Records without a layout stage:

@@ -20,8 +20,9 @@ M2 to M7 signal wiring over it (run 2026-12-20-signoff-1).
 with every check passed in both modes (`func` and `shift`) at SS, TT and FF
 with extracted parasitics (run 2026-12-20-signoff-2), and the project's own
 checks of the targets that `signoff` does not measure pass too. The layout was
-built by `make signoff` at commit b347d51; the commits since then change only
-documents, the pending list and the hand-off views. The RTL is frozen, and
+built by `make signoff` at commit b347d51, and `make signoff` on a clean
+checkout of commit 1592e55 rebuilt it to the same figures and passed again,
+record included (run 2026-12-20-signoff-3). The RTL is frozen, and
 `signoff/pending` is empty.
 
 Closed: specification, review table, model and cases, RTL at LAGS 4, bench,
