@@ -108,20 +108,29 @@ saturation. The estimate is smoothed over three subcarriers,
 where G(-1) is taken as G(0) and G(127) as G(126). The equalized secondary is
 real, since only its real part is searched:
 
-``E(n) = rnd(Re Ys(b(n)) Hr(n) + Im Ys(b(n)) Hi(n), 8)``
+``E(n) = sat32(Re Ys(b(n)) Hr(n) + Im Ys(b(n)) Hi(n))``
 
-which fits 25 bits. ``P = sum over n of (Hr(n)^2 + Hi(n)^2)`` is the estimate's
-energy, exact in 38 bits.
+kept whole and saturated to 32-bit two's complement. Only the sum of two products
+of -32,768 reaches 2^31 and saturates. ``P = sum over n of (Hr(n)^2 + Hi(n)^2)``
+is the estimate's energy at the same scale, exact in 38 bits.
+
+E is not rounded because the bins of a weak cell are small. A cell of 90 LSB rms
+gives bins of about 8 LSB after the forward transform, so the products are about
+64 and would round to zero under a shift of 8 bits. With E kept whole, a clean cell
+keeps its identity down to about 10 LSB rms (about -70 dBFS), where a bin is
+below 1 LSB. The model tests check cells from 10 to 180 LSB rms, clean and at
+0 dB signal-to-noise ratio, and the case set ``weak`` runs cells of 22 to 90 LSB
+rms through the block.
 
 Secondary search
 ~~~~~~~~~~~~~~~~
 
-For each N1 from 0 to 335, ``R(N1) = sum over n of ds(n) E(n)``, exact in 32
+For each N1 from 0 to 335, ``R(N1) = sum over n of ds(n) E(n)``, exact in 39
 bits. The largest R wins, and among equal values the smallest N1. The winner
 gives N1, the cell identity ``3 N1 + N2`` and the secondary metric R.
 
 The sync standard lets the primary symbol be 0 or 3 dB above the secondary. The
-secondary is regenerated at gain 1 when ``8192 R >= 27 P`` (a ratio of 0.84,
+secondary is regenerated at gain 1 when ``32 R >= 27 P`` (a ratio of 0.84,
 between 1 and 1/sqrt(2)), and at 1/sqrt(2) otherwise, which the RESULT flags.
 
 Regeneration

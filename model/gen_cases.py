@@ -106,6 +106,20 @@ CASES = {
                noise=5, seed=502),
     )),
 
+    # Cells from 22 to 90 LSB rms, where the primary search still finds them with a
+    # wide margin, and a neighbor 14 dB below a cell of 450 LSB rms.
+    "weak": Case(2, 0, (
+        Window(cells=(Cell(150, 0, 321, gain(8, 0, 30)),
+                      Cell(61, 2, 700, gain(8, -6, 120))),
+               noise=3, seed=701),
+        Window(cells=(Cell(222, 1, 96, gain(40, 0, 200)),
+                      Cell(17, 2, 543, gain(40, -14, 75))),
+               noise=2, seed=702),
+        Window(cells=(Cell(301, 2, 1010, gain(2, 0, 310)),
+                      Cell(98, 1, 18, gain(2, -3, 40))),
+               noise=1, seed=703),
+    )),
+
     "threshold": Case(4, 2_000_000, (
         Window(cells=(Cell(95, 1, 505, gain(600, 0, 45), filler=True),
                       Cell(240, 1, 148, gain(600, -4, 135), filler=True)),

@@ -19,6 +19,8 @@ SEQ_LEN = seq.SEQ_LEN
 LOW_GAIN = 23170
 Q15_MIN = -32768
 Q15_MAX = 32767
+E_MIN = -(1 << 31)
+E_MAX = (1 << 31) - 1
 
 
 def rnd(v, s):
@@ -133,7 +135,7 @@ def estimate(yp, ys, nid2):
     padded = np.concatenate([g[:, :1], g, g[:, -1:]], axis=1)
     h = sat(rnd(padded[:, :-2] + 2 * padded[:, 1:-1] + padded[:, 2:], 2))
     ysb = ys[:, BINS]
-    e = rnd(ysb[0] * h[0] + ysb[1] * h[1], 8)
+    e = np.clip(ysb[0] * h[0] + ysb[1] * h[1], E_MIN, E_MAX)
     energy = int(np.sum(h[0] * h[0] + h[1] * h[1]))
     return g, h, e, energy
 
@@ -142,7 +144,7 @@ def secondary_search(e, energy, nid2):
     r = DS[nid2] @ e
     nid1 = int(np.argmax(r))
     sss_metric = int(r[nid1])
-    low_gain = not (8192 * sss_metric >= 27 * energy)
+    low_gain = not (32 * sss_metric >= 27 * energy)
     return r, nid1, sss_metric, low_gain
 
 
@@ -178,7 +180,7 @@ def result_words(p):
     word3 = 0
     if found:
         word0 |= (p["nid1"] << 12) | (p["pci"] << 21) | (1 << 31)
-        word2 |= int(p["low_gain"]) << 18
+        word2 |= (int(p["low_gain"]) << 18) | (((p["sss_metric"] >> 32) & 0x1FFF) << 19)
         word3 = p["sss_metric"] & 0xFFFFFFFF
     return [word0, metric & 0xFFFFFFFF, word2, word3]
 

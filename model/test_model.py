@@ -299,8 +299,8 @@ def test_estimate_and_search_match_loops():
         right = g[min(n + 1, 126)]
         h.append(tuple(sat_scalar(rnd_exact(left[r] + 2 * g[n][r] + right[r], 2))
                        for r in range(2)))
-    e = [rnd_exact(int(p["ys"][0, model.BINS[n]]) * h[n][0]
-                   + int(p["ys"][1, model.BINS[n]]) * h[n][1], 8) for n in range(127)]
+    e = [max(-2 ** 31, min(2 ** 31 - 1, int(p["ys"][0, model.BINS[n]]) * h[n][0]
+                           + int(p["ys"][1, model.BINS[n]]) * h[n][1])) for n in range(127)]
     assert p["g"].T.tolist() == [list(v) for v in g]
     assert p["h"].T.tolist() == [list(v) for v in h]
     assert p["e"].tolist() == e
@@ -313,10 +313,42 @@ def test_estimate_and_search_match_loops():
 def test_gain_decision_boundary():
     e = model.DS[0, 5] * 27
     r = 127 * 27
-    energy = 8192 * r // 27
-    assert 8192 * r == 27 * energy
+    energy = 32 * r // 27
+    assert 32 * r == 27 * energy
     assert not model.secondary_search(e, energy, 0)[3]
     assert model.secondary_search(e, energy + 1, 0)[3]
+
+
+def test_equalized_secondary_saturates():
+    dp = model.DP[0]
+    yp = np.zeros((2, 256), dtype=np.int64)
+    yp[:, model.BINS] = np.where(dp > 0, -32768, 32767)
+    ys = np.full((2, 256), -32768)
+    _, h, e, energy = model.estimate(yp, ys, 0)
+    full = (h[0] == -32768) & (h[1] == -32768)
+    assert full.any()
+    assert (e[full] == 2 ** 31 - 1).all()
+    assert (e[~full] < 2 ** 31 - 1).all()
+    r = model.secondary_search(e, energy, 0)[0]
+    assert np.abs(r).max() >= 2 ** 35
+
+
+# A clean or noisy cell far below full scale must keep its identity wherever the
+# primary search finds it: at 10 LSB rms a bin is below 1 LSB after the forward
+# transform, and the product of two such values must not be rounded away.
+@pytest.mark.parametrize("rms", [10, 20, 45, 90, 180])
+@pytest.mark.parametrize("snr_db", [None, 0])
+def test_weak_cell_identity(rms, snr_db):
+    rng = np.random.default_rng(rms)
+    for trial in range(6):
+        nid1 = int(rng.integers(336))
+        nid2 = int(rng.integers(3))
+        timing = int(rng.integers(18, 1024))
+        amplitude = rms / math.sqrt(127) * np.exp(1j * rng.uniform(0, 2 * np.pi))
+        noise = 0.0 if snr_db is None else rms / math.sqrt(2) * 10 ** (-snr_db / 20)
+        x = cells.build_window([cells.Cell(nid1, nid2, timing, amplitude)], noise=noise, seed=trial)
+        p = model.run_pass(x, 0)
+        assert (p["timing"], p["nid2"], p["nid1"]) == (timing, nid2, nid1), trial
 
 
 def test_regeneration_bins():
@@ -368,6 +400,11 @@ def test_result_words():
     assert word1 | ((word2 & 0x3FFFF) << 32) == p["metric"]
     assert (word2 >> 18) & 1 == 0 and word2 >> 19 == 0
     assert word3 == p["sss_metric"] & 0xFFFFFFFF
+    for metric in (5 << 33, -(5 << 33) - 7):
+        wide = dict(p, sss_metric=metric)
+        _, _, high, low = model.result_words(wide)
+        joined = ((high >> 19) << 32) | low
+        assert joined - (1 << 45) * (joined >> 44) == metric
     missed = model.run_pass(cells.build_window([cells.Cell(200, 1, 585, 600)], seed=9),
                             (p["metric"] >> 18) + 1)
     assert missed["words"] == [585 | (1 << 10), word1, word2 & 0x3FFFF, 0]
@@ -405,7 +442,7 @@ def test_cyclic_prefix():
     assert not x[:, :382].any() and not x[:, 656:930].any() and not x[:, 1204:].any()
 
 
-@pytest.mark.parametrize("name", ["basic", "timings", "gain3db"])
+@pytest.mark.parametrize("name", ["basic", "timings", "gain3db", "weak"])
 def test_planted_cells_found(name):
     for window, results in case_runs(name):
         assert len(results) == gen_cases.CASES[name].passes
