@@ -110,15 +110,17 @@ Word   Bits       Field
 1      [31:0]     primary metric, bits [31:0]
 2      [17:0]     primary metric, bits [49:32]
 2      [18]       secondary regenerated at gain 1/sqrt(2)
-2      [31:19]    zero
-3      [31:0]     secondary metric, signed
+2      [31:19]    secondary metric, bits [44:32]
+3      [31:0]     secondary metric, bits [31:0]
 4      [31:0]     clock cycles from the start of the pass until its result
                   is ready
 =====  =========  ==========================================================
 
-When no cell is found, word 0 still carries the timing and sector of the
-primary peak and word 1 and 2 its metric, while N_ID(1), the cell identity, the
-gain flag and the secondary metric are zero. Word 4 is a figure of the
+The secondary metric is sent as a 45-bit two's complement number. It fits 39
+bits, so bits [31:26] of word 2 repeat its sign. When no cell is found,
+word 0 still carries the timing and sector of the primary peak and word 1 and 2
+its metric, while N_ID(1), the cell identity, the gain flag and the secondary
+metric are zero. Word 4 is a figure of the
 implementation, not of the model. It leaves out any wait for room in the report
 FIFO, so it is at most 22,000 at every pass, with or without back-pressure.
 
@@ -217,7 +219,9 @@ A main-domain reset alone does not reset the link's packet counters, which only
   [2] and [3] saying whether a packet was padded or cut.
 
 A fabric reset alone drops the rest of the packet that the sequencer was sending,
-and the sequencer's next packet starts with its header. Commands that were
+and the sequencer's next packet starts with its header. A command packet that the
+sequencer has begun is dropped too, without applying any of its fields, and the
+first command word after the reset is decoded as a header. Commands that were
 already executed keep their effect, so a window started before the reset sends
 its later RESULT packets as usual.
 
