@@ -70,7 +70,7 @@ module ncs
   logic [7:0]            sss_rd_pos;
   logic                  sss_done;
   logic [8:0]            sss_nid1;
-  logic [31:0]           sss_metric;
+  logic [38:0]           sss_metric;
   logic                  sss_low_gain;
   logic                  copy_start;
   logic                  resid_start;

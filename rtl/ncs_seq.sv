@@ -39,7 +39,7 @@ module ncs_seq
   output logic                   canc_set,
   input  logic                   canc_done,
   input  logic [8:0]             sss_nid1,
-  input  logic [31:0]            sss_metric,
+  input  logic [38:0]            sss_metric,
   input  logic                   sss_low_gain,
 
   // read-back
@@ -169,8 +169,9 @@ module ncs_seq
         3'd0: push_word = {RPT_RESULT, 6'd0, pass, RESULT_LENGTH};
         3'd1: push_word = {found, found ? cell_id : 10'd0, found ? sss_nid1 : 9'd0, peak_nid2, peak_timing};
         3'd2: push_word = peak_metric[31:0];
-        3'd3: push_word = {13'd0, found & sss_low_gain, peak_metric[49:32]};
-        3'd4: push_word = found ? sss_metric : 32'd0;
+        3'd3: push_word = {found ? 13'($signed(sss_metric[38:32])) : 13'd0, found & sss_low_gain,
+                           peak_metric[49:32]};
+        3'd4: push_word = found ? sss_metric[31:0] : 32'd0;
         default: push_word = result_cycles;
       endcase
     end else begin

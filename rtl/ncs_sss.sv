@@ -21,7 +21,7 @@ module ncs_sss
 
   output logic             sss_done,
   output logic [8:0]       sss_nid1,
-  output logic [31:0]      sss_metric,
+  output logic [38:0]      sss_metric,
   output logic             sss_low_gain
 );
 
@@ -149,7 +149,7 @@ module ncs_sss
   logic [15:0]           ring0;
   logic [38:0]           ring1;
   logic [HYPOTHESES-1:0] signs;
-  logic signed [31:0]    e_value;
+  logic signed [38:0]    e_value;
   logic                  acc_valid;
   logic                  acc_first;
   logic                  acc_last;
@@ -191,7 +191,7 @@ module ncs_sss
         signs[h] <= flow_valid[3] && (ring0[0] ^ ring1[h]);
       end
     end
-    e_value <= flow_valid[3] ? 32'($signed(xf_pair[0][24:0])) : 32'sd0;
+    e_value <= flow_valid[3] ? 39'($signed(xf_pair[0])) : 39'sd0;
     acc_first <= flow_first[3];
     acc_last <= flow_last[3];
     acc_sweep <= flow_sweep[3];
@@ -209,12 +209,13 @@ module ncs_sss
   end
 
   // accumulators; outside a sweep the value and the signs are zero, so they hold
-  logic signed [31:0] acc [HYPOTHESES];
+  // 127 terms of 32 bits, exact in 39
+  logic signed [38:0] acc [HYPOTHESES];
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < HYPOTHESES; h++) begin
-      acc[h] <= (acc_valid && acc_first ? 32'sd0 : acc[h]) + (e_value ^ {32{signs[h]}})
-                + 32'(signs[h]);
+      acc[h] <= (acc_valid && acc_first ? 39'sd0 : acc[h]) + (e_value ^ {39{signs[h]}})
+                + 39'(signs[h]);
     end
   end
 
@@ -223,13 +224,13 @@ module ncs_sss
   logic [3:0]         pair;
   logic [8:0]         pair_base;
   logic               final_sweep;
-  logic signed [31:0] even_value;
-  logic signed [31:0] odd_value;
+  logic signed [38:0] even_value;
+  logic signed [38:0] odd_value;
   logic               cand_valid;
-  logic signed [31:0] cand_value;
+  logic signed [38:0] cand_value;
   logic [8:0]         cand_nid1;
   logic               cand_final;
-  logic signed [31:0] best_value;
+  logic signed [38:0] best_value;
   logic [8:0]         best_nid1;
   logic               deciding;
 
@@ -278,7 +279,7 @@ module ncs_sss
   // running maximum, the earlier N1 kept on a tie
   always_ff @(posedge gclk) begin
     if (start_q) begin
-      best_value <= 32'sh8000_0000;
+      best_value <= {1'b1, 38'd0};
       best_nid1 <= '0;
     end else if (cand_valid && cand_value > best_value) begin
       best_value <= cand_value;
@@ -294,7 +295,7 @@ module ncs_sss
     end
   end
 
-  // gain decision, 8192 R >= 27 P
+  // gain decision, 32 R >= 27 P
   logic [37:0]        energy;
   logic [42:0]        energy_5;
   logic [42:0]        energy_27;
@@ -306,7 +307,7 @@ module ncs_sss
     energy_27 <= (43'(energy) << 5) - energy_5;
   end
 
-  assign scaled_metric = {best_value, 13'd0};
+  assign scaled_metric = {best_value[38], best_value, 5'd0};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin

@@ -157,6 +157,16 @@ module ncs_xform
     return value[15:0];
   endfunction
 
+  function automatic logic [31:0] sat32(input logic signed [35:0] value);
+    if (value > 36'sh0_7fff_ffff) begin
+      return 32'h7fff_ffff;
+    end else if (value < -36'sh0_8000_0000) begin
+      return 32'h8000_0000;
+    end else begin
+      return value[31:0];
+    end
+  endfunction
+
   function automatic logic [31:0] window_sample(input logic [1:0][3:0][63:0] rd, input logic set,
                                                 input logic [2:0] sample);
     logic [63:0] word;
@@ -936,11 +946,11 @@ module ncs_xform
   logic signed [18:0] r_apart;
   logic signed [16:0] u3;
   logic [37:0]        energy;
+  logic [31:0]        e_full;
 
   always_comb begin
     case (sum_mode)
       MODE_FWD: round_bias = 36'sd32768;
-      MODE_EST: round_bias = 36'sd128;
       default:  round_bias = 36'sd16384;
     endcase
     biased = sum + round_bias - 36'(sum[35]);
@@ -951,10 +961,10 @@ module ncs_xform
     r_mode <= sum_mode;
     case (sum_mode)
       MODE_FWD: r_main <= 28'(biased >>> 16);
-      MODE_EST: r_main <= 28'(biased >>> 8);
       default:  r_main <= 28'(biased >>> 15);
     endcase
     r_apart <= 19'(biased_apart >>> 15);
+    e_full <= sat32(sum);
     u3 <= u2;
   end
 
@@ -1016,6 +1026,6 @@ module ncs_xform
 
   assign word0 = {out_a, real_a};
   assign word1 = {out_b, real_b};
-  assign est_e_word = {{7{r_main[24]}}, r_main[24:0]};
+  assign est_e_word = e_full;
 
 endmodule

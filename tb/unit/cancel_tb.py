@@ -115,14 +115,14 @@ def main():
         other = rng.integers(-32768, 32768, size=(2, WINDOW), dtype=np.int64)
         result = expected(x, timing, nid2)
         packed = ((searched << 127) | (nid2 << 120) | (timing << 108) | (result["nid1"] << 96)
-                  | (int(result["low_gain"]) << 88) | ((result["sss_metric"] & 0xFFFFFFFF) << 48)
+                  | (int(result["low_gain"]) << 88) | ((result["sss_metric"] & ((1 << 39) - 1)) << 48)
                   | result["energy"])
         params.append(f"{packed:032x}")
         sets += [f"{int(w):08x}" for w in model.to_words(x)]
         sets += [f"{int(w):08x}" for w in model.to_words(other)]
         stores += [f"{w:08x}" for w in result["store"]]
         residuals += [f"{int(w):08x}" for w in result["residual"]]
-        metrics += [f"{int(v) & 0xFFFFFFFF:08x}" for v in result["r"]]
+        metrics += [f"{int(v) & ((1 << 39) - 1):010x}" for v in result["r"]]
         second = np.sort(result["r"])[-2]
         names.append(f"{index} {name}: set {searched} timing {timing} sector {nid2} "
                      f"N1 {result['nid1']} R {result['sss_metric']} (next {second}) "

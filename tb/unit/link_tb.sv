@@ -73,7 +73,7 @@ module link_tb;
   logic                  canc_set;
   logic                  canc_done = 1'b0;
   logic [8:0]            sss_nid1 = '0;
-  logic [31:0]           sss_metric = '0;
+  logic [38:0]           sss_metric = '0;
   logic                  sss_low_gain = 1'b0;
   logic [31:0]           cmd_word;
   logic                  cmd_avail;
@@ -172,7 +172,7 @@ module link_tb;
   logic [9:0]  plan_timing [4];
   logic [1:0]  plan_nid2 [4];
   logic [8:0]  plan_nid1 [4];
-  logic [31:0] plan_sss_metric [4];
+  logic [38:0] plan_sss_metric [4];
   logic        plan_low_gain [4];
 
   int tb_pass = 0;
@@ -216,7 +216,7 @@ module link_tb;
         set_errors++;
       end
       cancel_count = CANCEL_CYCLES;
-      sss_metric <= 32'h5555_5555;
+      sss_metric <= 39'h55_5555_5555;
     end else if (cancel_count > 0) begin
       cancel_count = cancel_count - 1;
       if (cancel_count == 0) begin
@@ -365,9 +365,10 @@ module link_tb;
              found ? plan_nid1[p] : 9'd0, plan_nid2[p], plan_timing[p]};
     check(body[0] === word0, $sformatf("%s: word 0 %08h, expected %08h", what, body[0], word0));
     check(body[1] === plan_metric[p][31:0], $sformatf("%s: word 1 %08h", what, body[1]));
-    check(body[2] === {13'd0, found & plan_low_gain[p], plan_metric[p][49:32]},
+    check(body[2] === {found ? 13'($signed(plan_sss_metric[p][38:32])) : 13'd0, found & plan_low_gain[p],
+                       plan_metric[p][49:32]},
           $sformatf("%s: word 2 %08h", what, body[2]));
-    check(body[3] === (found ? plan_sss_metric[p] : 32'd0), $sformatf("%s: word 3 %08h", what, body[3]));
+    check(body[3] === (found ? plan_sss_metric[p][31:0] : 32'd0), $sformatf("%s: word 3 %08h", what, body[3]));
     check(body[4] > SEARCH_CYCLES && body[4] < 22000, $sformatf("%s: pass cycles %0d", what, body[4]));
     if (max_cycles > 0) begin
       check(body[4] < max_cycles, $sformatf("%s: pass cycles %0d with the link free", what, body[4]));
@@ -449,7 +450,7 @@ module link_tb;
 
   task automatic plan_pass(input int p, input logic [49:0] metric, input logic [9:0] timing,
                            input logic [1:0] nid2, input logic [8:0] nid1,
-                           input logic [31:0] sss, input bit low_gain);
+                           input logic [38:0] sss, input bit low_gain);
     plan_metric[p] = metric;
     plan_timing[p] = timing;
     plan_nid2[p] = nid2;
@@ -464,7 +465,7 @@ module link_tb;
 
   initial begin
     for (int p = 0; p < 4; p++) begin
-      plan_pass(p, 50'(p + 1) << 20, 10'(100 * p + 7), 2'(p % 3), 9'(300 - p), 32'(-1000 * p - 5), p[0]);
+      plan_pass(p, 50'(p + 1) << 20, 10'(100 * p + 7), 2'(p % 3), 9'(300 - p), 39'(-1000 * p - 5), p[0]);
     end
 
     // power-on, both resets released together, a command offered at once
@@ -505,7 +506,7 @@ module link_tb;
     expect_status(TAG_SEQUENCER, seq_status(0, 2, 0), "status after CONFIG");
 
     // window 1: pass 1 is under the threshold, so the window ends after two passes
-    plan_pass(0, (50'd200 << 18) + 50'd5, 10'd1023, 2'd2, 9'd335, 32'h7fff_0001, 1'b1);
+    plan_pass(0, (50'd200 << 18) + 50'd5, 10'd1023, 2'd2, 9'd335, 39'h3f_7fff_0001, 1'b1);
     plan_pass(1, (50'd100 << 18) - 50'd1, 10'd17, 2'd1, 9'd5, 32'h1234, 1'b1);
     ready_percent = 60;
     starts_before = canc_starts;
@@ -518,7 +519,7 @@ module link_tb;
     check(rx_q.size() == 0, "window 1 sent more than two RESULTs");
 
     // window 2: every pass finds a cell, threshold met exactly
-    plan_pass(0, 50'd100 << 18, 10'd0, 2'd0, 9'd0, 32'h8000_0000, 1'b0);
+    plan_pass(0, 50'd100 << 18, 10'd0, 2'd0, 9'd0, 39'h40_8000_0000, 1'b0);
     plan_pass(1, 50'h3_ffff_ffff_ffff, 10'd512, 2'd1, 9'd111, 32'h0000_0001, 1'b1);
     plan_pass(2, 50'd101 << 18, 10'd3, 2'd2, 9'd222, 32'hffff_ffff, 1'b0);
     send_header(CMD_START, 16'd0);
