@@ -66,7 +66,8 @@
       "+test=collisions",
       "+test=backpressure",
       "+test=main_reset",
-      "+test=fab_reset"
+      "+test=fab_reset",
+      "+test=weak"
     ]
   },
   "spec": "doc/interface.rst",

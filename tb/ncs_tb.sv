@@ -30,7 +30,7 @@ module ncs_tb;
   localparam logic [7:0] RPT_STATUS = 8'h83;
 
   typedef enum int {CHECK_EXACT, CHECK_RESULT, CHECK_PADDED, CHECK_CUT, CHECK_LENGTH} check_e;
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_e;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_CREDIT} ready_e;
 
   class expectation;
     string name;
@@ -343,6 +343,16 @@ module ncs_tb;
                  CHECK_RESULT, words);
   endfunction
 
+  // RESULT cut by a main reset after the given body words, and padded
+  function automatic void expect_result_padded(int window, int pass, int body_words);
+    logic [31:0] words[$];
+    words.push_back(result_words[window][pass][0]);
+    for (int i = 1; i <= 5; i++)
+      words.push_back(i <= body_words ? result_words[window][pass][i] : 32'd0);
+    expect_words($sformatf("%s window %0d RESULT %0d padded after %0d body words", case_name, window,
+                           pass, body_words), CHECK_EXACT, words);
+  endfunction
+
   function automatic void expect_set(int set, int window, check_e check = CHECK_EXACT);
     logic [31:0] words[$];
     words.push_back(header(RPT_SAMPLES, 8'(set), 16'(WINDOW)));
@@ -614,6 +624,7 @@ module ncs_tb;
   logic [31:0] report_held_word = '0;
   ready_e rpt_ready_mode = READY_HIGH;
   int rpt_ready_pct = 100;
+  int rpt_credits = 0;
 
   always @(posedge fab_clk) begin : link_side
     bit taken;
@@ -666,6 +677,8 @@ module ncs_tb;
           fail($sformatf("report word %08h withdrawn or changed before it was taken", report_held_word));
       end
       if (rpt_valid === 1'b1 && rpt_ready) begin
+        if (rpt_ready_mode == READY_CREDIT && rpt_credits > 0)
+          rpt_credits--;
         if (rx_words.size() == 0)
           rx_header_time = $realtime;
         else if (rx_words[0][31:24] == RPT_SAMPLES)
@@ -709,6 +722,7 @@ module ncs_tb;
     case (rpt_ready_mode)
       READY_HIGH: rpt_ready <= #(INPUT_DELAY) 1'b1;
       READY_LOW: rpt_ready <= #(INPUT_DELAY) 1'b0;
+      READY_CREDIT: rpt_ready <= #(INPUT_DELAY) rpt_credits > 0;
       default: rpt_ready <= #(INPUT_DELAY) $urandom_range(99) < rpt_ready_pct;
     endcase
   end
@@ -799,6 +813,25 @@ module ncs_tb;
       @(posedge fab_clk);
     if (cmd_queue.size() != 0)
       abort($sformatf("command words not taken after %0.1f us, %s", limit_us, pending()));
+  endtask
+
+  // A report word held by rpt_ready after the given words of its packet
+  function automatic bit report_stalled(logic [15:0] kind_tag, int words_taken);
+    if (!report_held || rx_words.size() != words_taken)
+      return 1'b0;
+    if (words_taken == 0)
+      return report_held_word[31:16] == kind_tag;
+    return rx_words[0][31:16] == kind_tag;
+  endfunction
+
+  task automatic wait_report_stall(logic [15:0] kind_tag, int words_taken, real limit_us);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (!report_stalled(kind_tag, words_taken) && $realtime < deadline)
+      @(posedge fab_clk);
+    if (!report_stalled(kind_tag, words_taken))
+      abort($sformatf("no packet %04h stalled after %0d words within %0.1f us, %s", kind_tag,
+                      words_taken, limit_us, pending()));
   endtask
 
   task automatic wait_stream(real limit_us);
@@ -1122,6 +1155,33 @@ module ncs_tb;
     wait_idle("back-pressure", budget(case_passes, 1, readbacks + 1, 2.0) + 80.0);
   endtask
 
+  // One-cycle main reset while rpt_ready holds back the RESULT of a window
+  // after the given number of its words
+  task automatic main_reset_on_stall(string step, int words_taken);
+    send_config(case_passes, case_threshold);
+    send_start();
+    stream(0);
+    expect_result_padded(0, 0, words_taken);
+    rpt_credits = words_taken;
+    rpt_ready_mode = READY_CREDIT;
+    wait_report_stall({RPT_RESULT, 8'd0}, words_taken, budget(1, 1, 0));
+    $display("INFO %0.3f us: report word %08h held after %0d words of the RESULT", $realtime / 1000.0,
+             report_held_word, words_taken);
+    repeat (20) @(posedge fab_clk);
+    main_reset_assert();
+    ready_forbidden = 1'b1;
+    send_status();
+    main_reset_release();
+
+    // The word stays offered through the reset and its padding
+    repeat (50) @(posedge fab_clk);
+    rpt_ready_mode = READY_HIGH;
+    expect_link_status(1'b1, 1'b0);
+    expect_status(4, 0, 1'b0);
+    wait_idle(step, 20.0);
+    ready_forbidden = 1'b0;
+  endtask
+
   task automatic run_main_reset();
     int passes;
     logic [31:0] threshold;
@@ -1226,6 +1286,10 @@ module ncs_tb;
     wait_idle("main reset inside a report packet", 20.0);
     ready_forbidden = 1'b0;
 
+    // With a RESULT header, then a body word, held back by rpt_ready
+    main_reset_on_stall("main reset on a stalled RESULT header", 0);
+    main_reset_on_stall("main reset on a stalled RESULT body word", 3);
+
     // Clean window
     send_config(passes, threshold);
     send_start();
@@ -1250,17 +1314,22 @@ module ncs_tb;
     expect_status(passes, 0, 1'b0);
     wait_idle("configuration", 10.0);
 
-    // Inside a CONFIG that the sequencer has begun: the next word is a header
+    // Inside a CONFIG that the sequencer has begun: the next word is a START
+    // header, and the window keeps the configured pass count and threshold,
+    // not the other pass count that the cut CONFIG asks for.
     send(header(CMD_CONFIG, 8'd0, 16'd2));
-    send(32'd3);
+    send(32'(passes % 4));
     wait_commands(5.0);
     repeat (40) @(posedge fab_clk);
     fab_reset_assert();
-    send_status();
+    send_start();
     repeat (10) @(posedge fab_clk);
     fab_reset_release();
-    expect_status(passes, 0, 1'b0);
-    wait_idle("fabric reset inside a command packet", 10.0);
+    stream(0);
+    expect_results(0);
+    send_status();
+    expect_status(passes, 1, 1'b0);
+    wait_idle("fabric reset inside a command packet", budget(case_passes, 1, 0));
 
     // During a pass, one fab_clk cycle long: the window goes on, and the
     // STATUS queued behind it is lost with the command FIFO
@@ -1274,7 +1343,7 @@ module ncs_tb;
     fab_reset_assert();
     send_status();
     fab_reset_release();
-    expect_status(passes, 1, 1'b0);
+    expect_status(passes, 2, 1'b0);
     wait_idle("fabric reset during a pass", budget(case_passes, 0, 0));
 
     // Inside a SAMPLES packet and a CONFIG at once: the read-back ends, the
@@ -1290,7 +1359,7 @@ module ncs_tb;
     send_status();
     repeat (20) @(posedge fab_clk);
     fab_reset_release();
-    expect_status(passes, 1, 1'b0);
+    expect_status(passes, 2, 1'b0);
     wait_idle("fabric reset inside packets both ways", 20.0);
 
     // A window whose RESULT is made while the fabric is in reset: it is lost,
@@ -1303,7 +1372,7 @@ module ncs_tb;
     send_status();
     repeat (PASS_LIMIT + 2000) @(posedge clk);
     fab_reset_release();
-    expect_status(passes, 2, 1'b0);
+    expect_status(passes, 3, 1'b0);
     wait_idle("fabric reset over a RESULT", 20.0);
 
     // Clean exchange
@@ -1312,7 +1381,7 @@ module ncs_tb;
     send_read(1);
     expect_set(1, 0);
     send_status();
-    expect_status(passes, 2, 1'b0);
+    expect_status(passes, 3, 1'b0);
     wait_idle("exchange after the resets", budget(0, 0, 2));
   endtask
 
@@ -1342,6 +1411,7 @@ module ncs_tb;
       "timings": run_case("timings", 20, 100);
       "extremes": run_case("extremes", 0, 85);
       "gain3db": run_case("gain3db", 10, 100);
+      "weak": run_case("weak", 10, 100);
       "threshold": run_threshold();
       "collisions": run_collisions();
       "backpressure": run_backpressure();
