@@ -8,7 +8,7 @@ BENCH_DUT := ncs
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
 BENCH_PERIOD_NS ?= 0.8889
-BENCH_TESTS ?= workload timings extremes gain3db threshold collisions backpressure main_reset fab_reset
+BENCH_TESTS ?= workload timings extremes gain3db threshold collisions backpressure main_reset fab_reset weak
 BENCH_ALLONES_TESTS ?= workload main_reset
 
 BENCH_RTL = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
