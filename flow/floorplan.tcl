@@ -73,6 +73,10 @@ for {set more -4} {$more <= 4} {incr more} {
 }
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set die_height [expr {$core_height + 2.0 * $core_margin}]
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set core_llx $core_margin
 set core_lly $core_margin
