@@ -126,3 +126,56 @@ checks by their group.
      - low
      - Subcarrier 120 of the sync block on DC, element n in bin n - 64.
      - model cases built from the standard's sequences, bit-exact in every run
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more cases. Each
+was run as a directed test on the design as it stood at RTL freeze. Two held
+already, and one held for cells weaker than about 110 LSB rms and was fixed in
+the plan, the model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Result and fix
+     - Covered by
+   * - DR-16
+     - A fabric reset after the sequencer has taken a CONFIG header leaves the
+       decoder waiting for body words, so the next START header would be taken
+       as the threshold and the start lost.
+     - high
+     - Already handled: the sequencer leaves its body state for idle while the
+       fabric is in reset, and applies none of the cut packet's fields. The
+       interface now says so.
+     - ``test=fab_reset``, first step (CONFIG cut after body word 0, START in
+       the first cycle after the release, RESULTs and STATUS with the old
+       configuration); fails on a sequencer that ignores the reset in its
+       body state or applies the cut packet
+   * - DR-17
+     - The equalized secondary was rounded by 8 bits, so for weak cells every
+       product rounds to zero, all hypotheses score 0 and N_ID(1) is
+       arbitrary, while the primary peak is still clear.
+     - high
+     - Held below about 110 LSB rms (the primary search finds cells down to
+       about 10). E is now kept whole, saturated to 32 bits, the secondary
+       search sums in 39 bits, the gain test is 32 R >= 27 P, and the RESULT
+       carries the metric in 45 bits.
+     - model test ``test_weak_cell_identity`` (10 to 180 LSB rms, clean and at
+       0 dB SNR; 7 of 10 fail on the old rounding); ``test=weak`` (cells of 22
+       to 90 LSB rms; 5 of 6 passes had the wrong N_ID(1) before)
+   * - DR-18
+     - A main-only reset withdraws or changes a report word that is offered
+       while ``rpt_ready`` is low.
+     - high
+     - Already handled: ``rpt_valid`` and ``rpt_data`` come from a register
+       that only ``fab_rst_n`` clears and that loads only when its word is
+       taken, and a packet counts as begun once its header is in it.
+     - ``test=main_reset``, steps with the RESULT header and with body word 2
+       held at the reset (padded RESULT and link STATUS expected); the
+       bench's held-word check, active in every run; fails on a framer that
+       drops or replaces the held word
