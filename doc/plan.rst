@@ -371,19 +371,24 @@ Floorplan
 ---------
 
 The outline is computed by the floorplan script at 1.4 to 1 and 46%
-utilization of standard cells and macros over the core. With the trial
-netlist's 8,037 um2 of cells and the 6,320 um2 of macros the core is
-208.872 x 147.960 um and the die 213.192 x 152.280 um (32,465 um2), against
+utilization of standard cells and macros over the core. With the frozen
+netlist's 8,244 um2 of cells and the 6,320 um2 of macros the core is
+211.896 x 150.120 um and the die 216.216 x 154.440 um (33,392 um2), against
 about 200 x 143 um planned for 6,500 um2 of cells.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of the first whole sign-off run (run record
-2026-12-20-signoff-1), and with it the outline: a die of 213.192 x 152.280 um
-(32,465 um2) and a core of 208.872 x 147.960 um, 1.4 to 1 at 46.5% starting
-utilization. From here on, an RTL change needs a reason from a report, a
-review finding or a failing test, and is named with that reason in its
+The RTL was first frozen at the first whole sign-off run (run record
+2026-12-20-signoff-1), with a die of 213.192 x 152.280 um at 46.5% starting
+utilization. The second review then found that weak cells lost their identity
+(DR-17), and the fix to the secondary search added 1,416 cells. In that outline
+the new netlist started at 47.1%, outside 46 +- 1%, so the RTL was frozen again
+with the fix and the outline derived anew from that netlist: a die of 216.216 x
+154.440 um (33,392 um2) and a core of 211.896 x 150.120 um, 1.4 to 1 at 45.8%
+starting utilization (run record 2026-12-20-second-review). The flow settings
+hold this core size. From here on, an RTL change needs a reason from a report,
+a review finding or a failing test, and is named with that reason in its
 commit.
 
 =====================================  ============================================

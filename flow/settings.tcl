@@ -36,9 +36,9 @@ set top ncs
 set site asap7sc7p5t
 set utilization 0.46
 set aspect_ratio 1.4
-# Outline frozen with the RTL. Utilization and aspect ratio sized it once, and
-# later netlists fill it.
-set core_size {208.872 147.960}
+# Outline fixed at RTL freeze, sized by the two settings above from the frozen
+# netlist, so that later layout runs keep it.
+set core_size {211.896 150.120}
 set core_margin 2.16
 set macro_halo 2.16
 set pair_channel 5.0
