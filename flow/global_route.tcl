@@ -14,8 +14,9 @@ set_dont_use $dont_use
 # and the sets' read data crosses it eastwards on the horizontal upper
 # layers. With the kit flow's 0.25, and with 0.15 on M4 and M6, one M4 gcell
 # edge there stayed a track over, so M4 and M6 keep back 0.1. The wider
-# secondary search added 1,400 cells, and after repair one M3 edge in the same
-# strip was then a track over (capacity 28, usage 29), so M3 keeps back 0.15.
+# secondary search added 1,400 cells, and in the first, smaller outline one M3
+# edge in the same strip was then a track over after repair (capacity 28, usage
+# 29), so M3 keeps back 0.15. The present outline was routed only with this.
 set_global_routing_layer_adjustment M2-M7 0.2
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.1
