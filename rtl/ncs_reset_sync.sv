@@ -20,7 +20,10 @@ module ncs_reset_sync (
     end
   end
 
-  // test mode takes the reset straight from the port
-  assign rst_n = test_mode ? clear_n : held_n;
+  // Test mode takes the reset straight from the port. held_n is low whenever
+  // clear_n is, so this is test_mode ? clear_n : held_n, written without the
+  // inverted test_mode. From the mux, synthesis may add the consensus term
+  // (clear_n | held_n), which carries clear_n past the synchronizer in operation.
+  assign rst_n = held_n | (test_mode & clear_n);
 
 endmodule
