@@ -129,18 +129,18 @@ A SAMPLES packet holds the set's 2,048 samples in order, one a word, with I in
 
 A STATUS body is one word:
 
-======  =================================================================
-Bits    Field
-======  =================================================================
-[0]     bad command (sequencer, in answer to a rejected command)
-[1]     the main domain was reset (link)
-[2]     a report packet was cut by that reset and padded (link)
-[3]     a command packet was cut by that reset and its rest dropped (link)
-[5:4]   configured pass count minus one (sequencer)
-[15:6]  zero
-[31:16] windows completed since the main-domain reset, modulo 65,536
-        (sequencer)
-======  =================================================================
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+[0]      bad command (sequencer, in answer to a rejected command)
+[1]      the main domain was reset (link)
+[2]      a report packet was cut by that reset and padded (link)
+[3]      a command packet was cut by that reset and its rest dropped (link)
+[5:4]    configured pass count minus one (sequencer)
+[15:6]   zero
+[31:16]  windows completed since the main-domain reset, modulo 65,536
+         (sequencer)
+=======  =================================================================
 
 The sequencer's status packet (tag 0) has bits [3:1] at zero, and the link's
 (tag 1) has bits [0] and [31:4] at zero.
