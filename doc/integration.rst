@@ -6,9 +6,9 @@ own power grid up to M9, its signal pins on M4 and M5 at the west, north and
 south edges, and timing models at the slow and fast corners. The top places it,
 straps its supply, wires its pins from outside, and clocks it with a tree
 balanced to the block's insertion. The behaviour at the ports is given in the
-interface specification. The figures below are from the first whole sign-off
-run (run record 2026-12-20-signoff-1) and from the views that ``make views``
-writes.
+interface specification. The figures below are from the sign-off run of the
+second review's layout (run record 2026-12-20-second-review) and from the views
+that ``make views`` writes.
 
 Outline
 -------
@@ -16,10 +16,10 @@ Outline
 =============================  ===============================================
 Figure                         Value
 =============================  ===============================================
-Die                            213.192 x 152.280 um (32,465 um2), origin at
+Die                            216.216 x 154.440 um (33,392 um2), origin at
                                the lower left corner
-Core                           208.872 x 147.960 um, 2.16 um inside the die
-Cells, utilization             60,200 placed cells, 50.4% of the core
+Core                           211.896 x 150.120 um, 2.16 um inside the die
+Cells, utilization             62,853 placed cells, 49.5% of the core
 Macros inside                  eight ``fakeram_256x64`` along the north and
                                south edges, two ``fakeram7_256x32`` at the
                                east edge
@@ -34,7 +34,7 @@ Supply
 
 ``VDD`` and ``VSS`` are each one pin of ten vertical M9 straps and seven
 horizontal M8 straps, all 1.6 um wide at a pitch of 21.6 um. The M9 straps run
-from y = 2.151 um to y = 150.129 um, and the M8 straps across nearly the full
+from y = 2.151 um to y = 152.289 um, and the M8 straps across nearly the full
 width.
 
 ======  =================================  =================================
@@ -54,19 +54,19 @@ also take vias from top M9 straps that cross them between the block's own M9
 straps.
 
 The limit on static drop is 3% of the supply on each rail, and it is shared
-between the levels. The block takes 2.15% of it, so the top's grid must bring
-the supply to the block's M9 pins with no more than 0.85% of drop (about
-6 mV).
+between the levels. The block takes 2.42% of it, so the top's grid must bring
+the supply to the block's M9 pins with no more than 0.58% of drop (about
+4 mV).
 
 ================================================  ======================
 Figure                                            Value
 ================================================  ======================
-Power on the workload                             69.9 mW, 47.2 mW of it
+Power on the workload                             70.2 mW, 47.2 mW of it
                                                   the macros' stated
                                                   power
-Block's own static drop, fed along its M9 pins    2.15% (15.1 mV)
+Block's own static drop, fed along its M9 pins    2.42% (16.9 mV, VSS)
 Limit on each rail, block and top together        3%
-Left for the top's grid                           0.85%
+Left for the top's grid                           0.58%
 ================================================  ======================
 
 Pins
@@ -79,9 +79,9 @@ area is closed on M1 to M7. The pin file gives the position of each pin.
 ======  =====  ==================================================  ====  =====================
 Edge    Layer  Ports                                               Pins  Along the edge (um)
 ======  =====  ==================================================  ====  =====================
-west    M4     ``clk``, ``rst_n``, ``smp_*``                       36    y = 75.948 to 101.052
-north   M5     ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``rpt_*``    70    x = 132.924 to 139.548
-south   M5     ``test_mode``, ``scan_en``, ``scan_in``,            18    x = 83.484 to 135.324
+west    M4     ``clk``, ``rst_n``, ``smp_*``                       36    y = 77.052 to 105.564
+north   M5     ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``rpt_*``    70    x = 134.076 to 140.700
+south   M5     ``test_mode``, ``scan_en``, ``scan_in``,            18    x = 83.484 to 136.476
                ``scan_out``
 east                                                               0
 ======  =====  ==================================================  ====  =====================
@@ -95,8 +95,8 @@ them so. Every crossing between them lies inside the block.
 ===========  ===========  ==================  ==================  =====================
 Clock        Frequency    Insertion at SS     Insertion at FF     Skew at SS and FF
 ===========  ===========  ==================  ==================  =====================
-``clk``      1.125 GHz    248.5 ps            153.3 ps            52.2 and 26.3 ps
-``fab_clk``  500 MHz      90.5 ps                                 3.1 ps at SS
+``clk``      1.125 GHz    250.4 ps            155.7 ps            46.8 and 31.9 ps
+``fab_clk``  500 MHz      109.9 ps            68.0 ps             2.9 and 2.7 ps
 ===========  ===========  ==================  ==================  =====================
 
 The insertion of ``clk`` is taken to the latest sink, and its skew over every
@@ -147,8 +147,8 @@ flop shifts its bit out inverted, so a chain of odd length inverts from
 Chain   Clock        Flops   ``scan_out`` against
                              ``scan_in``
 ======  ===========  ======  ============================
-0 to 3  ``clk``      1,434   as shifted in
-4 to 6  ``clk``      1,433   inverted
+0, 1    ``clk``      1,466   as shifted in
+2 to 6  ``clk``      1,465   inverted
 7       ``fab_clk``  394     as shifted in
 ======  ===========  ======  ============================
 

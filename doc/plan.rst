@@ -193,7 +193,9 @@ ones that have a scan twin. They are 31% above the plan, mostly in the lanes,
 in flops with hold enables (ASAP7 has no enable flop, so each takes a mux) and
 in the secondary search's 24 accumulators. Placement brings the block to about
 63,000 instances with taps and buffers, against 50,000 planned, and LAGS 8
-would have come to about 90,000, so ``LAGS`` is 4.
+would have come to about 90,000, so ``LAGS`` is 4. The 39-bit secondary search
+of DR-17 later took ``u_sss`` to 8,460 cells and the block to 57,779 (run
+record 2026-12-20-second-review).
 
 ``LAGS`` is the number of lags that the correlator works on at once. The lanes
 are grouped by sector, LAGS to a sector. A group of LAGS lags starting at lag L0
