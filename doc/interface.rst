@@ -213,7 +213,9 @@ A main-domain reset alone does not reset the link's packet counters, which only
   new header count.
 * If the reset cuts a report packet, the link pads it to its declared length with
   zero words, which it sends while the main domain is still in reset if
-  ``rpt_ready`` allows.
+  ``rpt_ready`` allows. A word that is offered when the reset comes stays on
+  the port, unchanged, until it is taken. A packet whose header is offered has
+  begun, so it is padded even if the header was not yet taken.
 * When the main domain has left reset and the report link is at a packet
   boundary, the link sends one STATUS packet with tag 1, bit [1] set, and bits
   [2] and [3] saying whether a packet was padded or cut.
