@@ -15,6 +15,7 @@ Record                      Stage       WNS (ps)   TNS      Hold    Overflow  DR
 2026-12-20-signoff-2        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
 2026-12-20-signoff-3        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
 2026-12-20-second-review    sign-off    +23.9      0        +8.7    0         0      9,436 / 6,320
+2026-12-20-signoff-4        sign-off    +23.9      0        +8.7    0         0      9,436 / 6,320
 ==========================  ==========  =========  =======  ======  ========  =====  ==========================
 
 Records without a layout stage:

@@ -16,12 +16,13 @@ M2 to M7 signal wiring over it (run 2026-12-20-second-review).
 
 ## Status
 
-**Signed off, with a clean-checkout confirmation still to come.** A whole
-`signoff run --record` of the layout built from commit 5a929e5 gave SIGNOFF
-PASS, with every check passed in both modes (`func` and `shift`) at SS, TT and
-FF with extracted parasitics (run 2026-12-20-second-review), and the project's
-own checks of the targets that `signoff` does not measure pass too.
-`signoff/pending` is empty.
+**Signed off.** A whole `signoff run --record` of the layout built from
+commit 5a929e5 gave SIGNOFF PASS, with every check passed in both modes
+(`func` and `shift`) at SS, TT and FF with extracted parasitics (run
+2026-12-20-second-review), and the project's own checks of the targets that
+`signoff` does not measure pass too. `make signoff` on a clean checkout of
+commit 8a4115b rebuilt the same layout and passed again, record included
+(run 2026-12-20-signoff-4). `signoff/pending` is empty.
 
 That layout follows a second review of the plan. Its three cases are in the
 review table as DR-16 to DR-18. The two reset cases held already and now have
