@@ -214,7 +214,8 @@ Macro                       Count  Contents
                                    samples 8r + 2m in [31:0] and 8r + 2m + 1 in
                                    [63:32], so one row of a set is eight samples
 ``fakeram7_256x32``         2      transform store: one complex value a word,
-                                   I or real part in [15:0]
+                                   I or real part in [15:0], or one equalized
+                                   value E(n) in the whole word
 ==========================  =====  =============================================
 
 Every macro sits behind a wrapper, ``ncs_sram_256x64`` or ``ncs_sram_256x32``,
