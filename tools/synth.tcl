@@ -52,7 +52,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # be as exact with x as the RTL. The consensus gates that x-exactness adds put
 # the port reset beside the reset synchronizer's test bypass, which the reset
 # crossing rule then takes for a raw reset reaching flops.
-synthesize -unknowns ignore -stages $out/stages
+synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
