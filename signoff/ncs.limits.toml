@@ -59,3 +59,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 22000
+
+# Outline fixed at RTL freeze: die 216.216 x 154.440 um, 1.4 to 1 at 46%
+[[goal]]
+figure = "die_area_um2"
+min = 33392
+max = 33393
