@@ -290,10 +290,12 @@ module ncs_link
       // only a main reset that begins while the fabric runs is reported
       if (main_up && !fab_fifo_sync_n) begin
         status_pending <= 1'b1;
-      end else if (send_status_head) begin
-        status_pending <= 1'b0;
       end
+
+      // The head waits for the FIFO reset to end, so it never meets the set
+      // above. As an else the pair would leave an x in the equivalence reference.
       if (send_status_head) begin
+        status_pending <= 1'b0;
         status_flags <= {cmd_cut, rpt_padded};
         rpt_padded <= 1'b0;
         cmd_cut <= 1'b0;

@@ -220,12 +220,34 @@ module ncs_seq
       rb_issue <= 1'b0;
       window_closed <= 1'b0;
 
+      // A register that two arms of the case load and the rest hold takes one
+      // of its loads here, ahead of the case. Otherwise the reference for the
+      // equivalence check holds an x under the register's enable.
+      if (state == S_IDLE && cmd_avail) begin
+        body_left <= cmd_word[15:0];
+        body_first <= 1'b1;
+      end
+      if (state == S_CAPTURE && cap_done) begin
+        pass <= '0;
+        srch_set <= 1'b0;
+      end
+      if (state == S_RESULT) begin
+        push_result <= 1'b1;
+        push_index <= '0;
+        push_drop <= fab_in_reset;
+      end
+      if (state == S_RB_HEAD && !fab_in_reset && space_ok) begin
+        rpt_word <= {RPT_SAMPLES, 7'd0, read_set, SAMPLES_LENGTH};
+        rb_row <= '0;
+      end
+      if (state == S_RB_WAIT) begin
+        rb_wait <= rb_wait + 1'b1;
+      end
+
       case (state)
         S_IDLE: begin
           if (cmd_avail) begin
             kind <= header_kind;
-            body_left <= cmd_word[15:0];
-            body_first <= 1'b1;
             state <= (cmd_word[15:0] == '0) ? S_EXEC : S_BODY;
           end
         end
@@ -290,9 +312,7 @@ module ncs_seq
         // window
         S_CAPTURE: begin
           if (cap_done) begin
-            pass <= '0;
             srch_start <= 1'b1;
-            srch_set <= 1'b0;
             state <= S_SEARCH;
           end
         end
@@ -321,9 +341,6 @@ module ncs_seq
         end
 
         S_RESULT: begin
-          push_result <= 1'b1;
-          push_index <= '0;
-          push_drop <= fab_in_reset;
           if (fab_in_reset || space_ok) begin
             state <= S_PUSH;
           end
@@ -360,8 +377,6 @@ module ncs_seq
             state <= S_IDLE;
           end else if (space_ok) begin
             rpt_push <= 1'b1;
-            rpt_word <= {RPT_SAMPLES, 7'd0, read_set, SAMPLES_LENGTH};
-            rb_row <= '0;
             state <= S_RB_REQ;
           end
         end
@@ -378,7 +393,6 @@ module ncs_seq
 
         // the row is in win_rd three cycles after its request
         S_RB_WAIT: begin
-          rb_wait <= rb_wait + 1'b1;
           push_index <= '0;
           if (fab_in_reset) begin
             state <= S_IDLE;
@@ -397,7 +411,8 @@ module ncs_seq
             rpt_word <= rb_word;
             if (push_index == 3'd3) begin
               state <= S_RB_HALF;
-            end else if (push_index == 3'd7) begin
+            end
+            if (push_index == 3'd7) begin
               rb_row <= rb_row + 1'b1;
               state <= (rb_row == 8'd255) ? S_IDLE : S_RB_REQ;
             end

@@ -143,6 +143,15 @@ module ncs_subtract
             span_high <= primary_high;
           end
         end
+        RESID_DRAIN: begin
+          drain <= drain - 3'd1;
+          if (drain == 3'd1) begin
+            resid_state <= RESID_IDLE;
+            resid_done <= 1'b1;
+          end
+        end
+        // The busy arm comes last. Were a state that holds word and the spans
+        // last, the reference for the equivalence check would hold an x.
         RESID_PRIMARY, RESID_SECONDARY: begin
           ahead_fire <= 1'b1;
           ahead_word <= word;
@@ -167,13 +176,6 @@ module ncs_subtract
               resid_state <= RESID_DRAIN;
               drain <= 3'd6;
             end
-          end
-        end
-        RESID_DRAIN: begin
-          drain <= drain - 3'd1;
-          if (drain == 3'd1) begin
-            resid_state <= RESID_IDLE;
-            resid_done <= 1'b1;
           end
         end
         default: begin

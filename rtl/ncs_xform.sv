@@ -307,6 +307,12 @@ module ncs_xform
         copy_sent <= 1'b1;
       end
 
+      // Set here rather than in its arm, because a register that two arms load
+      // leaves an x in the reference for the equivalence check.
+      if (phase == PHASE_SEARCH && sss_done) begin
+        inverse <= 1'b1;
+      end
+
       case (phase)
         PHASE_IDLE: begin
           if (canc_start) begin
@@ -338,7 +344,6 @@ module ncs_xform
           if (sss_done) begin
             phase <= PHASE_REGEN;
             issuing <= 1'b1;
-            inverse <= 1'b1;
             stage <= '0;
             secondary <= 1'b1;
             index <= '0;
