@@ -48,10 +48,6 @@ set_keep_hierarchy -all -across -min_size 200
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# Gate-level runs are two-state from drawn start values, so the netlist needn't
-# be as exact with x as the RTL. The consensus gates that x-exactness adds put
-# the port reset beside the reset synchronizer's test bypass, which the reset
-# crossing rule then takes for a raw reset reaching flops.
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
