@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set final $out/final
 set reports $final/reports
 file mkdir $reports
-read_db $out/route/ncs.odb
+read_db $out/route/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_REPORT_SDC) $out/logs/finish_sdc.log
 use_wire_rc

@@ -13,7 +13,7 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 FLOW_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route-global route-detail route finish gds final final-checks \
+.PHONY: cts route-global route-detail route-eco route finish gds final final-checks \
   clock-check vt-share outline-check signoff-route
 
 final: finish gds final-checks
@@ -27,10 +27,13 @@ route-global: cts
 route-detail: route-global
 	$(call flow-stage,route-detail,flow/route.tcl,$(FLOW_RT)/$(TOP).odb,$(FLOW_RT)/1_global.odb $(FLOW_LATE) constraints)
 
-route: route-detail
+route-eco: route-detail
+	$(call flow-stage,route-eco,flow/eco.tcl,$(FLOW_RT)/eco.odb,$(FLOW_RT)/$(TOP).odb $(FLOW_LATE) constraints)
 
-finish: route-detail
-	$(call flow-stage,finish,flow/finish.tcl,$(FLOW_FINAL)/$(TOP).odb,$(FLOW_RT)/$(TOP).odb $(FLOW_LATE) constraints)
+route: route-eco
+
+finish: route-eco
+	$(call flow-stage,finish,flow/finish.tcl,$(FLOW_FINAL)/$(TOP).odb,$(FLOW_RT)/eco.odb $(FLOW_LATE) constraints)
 
 # $(call flow-check,NAME,COMMAND,REPORT,INPUTS): runs COMMAND into REPORT
 # unless the inputs' content is as in its stamp, and fails when it does
