@@ -198,3 +198,53 @@ estimate. The kit has no layout of the macros, so their cells are empty in the
 GDS, and DRC and LVS took them as black boxes with their LEF pins. The top's
 own DRC and LVS have to do the same. The power of each macro is its stated
 figure, 2.0 mW for a ``fakeram_256x64`` and 1.2 mW for a ``fakeram7_256x32``.
+
+Timing models
+-------------
+
+``make views-model`` holds each model to the routed block. At each corner the
+block is timed with ``ncs_func.sdc``, and the model is timed in a top that
+holds only ``ncs``, every port wired to a top port, under the same operating
+constraints. There each port budget counts from a clock that stands for the
+top's registers, with the early and late arrival at the block's reference
+register as its latency. These are the figures that the top balances its tree
+to, measured with the board's buffer on the clock port. They are lower than the
+insertion in the table under Clocks, which is taken to the latest sink. The
+figures in this section come from ``make views-model`` on the layout of run
+record 2026-12-20-second-review.
+
+===========  ==============================  ==============================
+Clock        SS early, late (mean)           FF early, late (mean)
+===========  ==============================  ==============================
+``clk``      207.0, 248.7 ps (227.9 ps)      124.6, 146.6 ps (135.6 ps)
+``fab_clk``  98.4, 118.8 ps (108.6 ps)       61.1, 71.9 ps (66.5 ps)
+===========  ==============================  ==============================
+
+The inputs agreed within 0.8 ps, apart from the setup of ``cmd_valid`` at
+SS, where the model was 2.3 ps pessimistic. We take this to come from the
+model's tables, which are written with an ideal ramp at each port, while the
+block's port drives its routed net through the board's buffer, so that the
+edges drift apart along a long path with slow edges such as that one.
+
+Every output was pessimistic in the model by the pessimism removal that the
+block credits between its reference register and the register that drives the
+output, 10.8 to 32.1 ps at SS and 6.1 to 16.5 ps at FF (``scan_out[4]`` and
+``scan_out[5]`` the largest). The model shares no clock path with the top's
+registers, so the top can't credit it. The check sets that credit aside, and
+the outputs then agreed within 1.1 ps. Its tolerance of 3 ps lies above the
+2.3 ps and below the drive delay of the buffer on a clock port, 5.2 to 8.3 ps
+at SS and 3.1 to 4.5 ps at FF, which is what a model that counts the clock
+port's driving cell into every arc is off by. A model written with
+``set_driving_cell`` came out identical to the one without, so that fault was
+made in a copy of each model instead. The copy failed at 118 of the 118
+compared ports at SS and at 116 at FF, where two scan inputs stayed just
+inside the tolerance, so at FF the margin is thin.
+
+The port resets are not compared. The block bounds them at 800 ps without
+clock latency, but the model's setup arcs for ``rst_n`` and ``fab_rst_n``
+already have the tree to the synchronizers taken off, so under the same bound
+the model shows up to 93.3 ps more slack than the block at SS and 57.9 ps
+more at FF. When the top times its reset paths through the models, it must
+therefore bound them at 706 ps at SS and 742 ps at FF in place of 800 ps.
+The clock ports have no budget of their own, ``scan_en`` and ``test_mode``
+are held low, and the models, written in operation, are not checked in shift.

@@ -5,9 +5,9 @@ FLOW_VIEWS := $(FLOW_OUT)/views
 FLOW_VIEWS_WORK := $(FLOW_OUT)/views_work
 VIEWS_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef constraints
 
-.PHONY: views views-ss views-ff views-copies views-check
+.PHONY: views views-ss views-ff views-copies views-check views-model views-model-ss views-model-ff
 
-views: views-check
+views: views-check views-model
 
 # Timing model at each corner, in a session of its own. The slow session also
 # writes the abstract, the pin file and the standalone constraints.
@@ -33,3 +33,18 @@ VIEWS_CHECK = python3 scripts/check_views.py --rtl rtl/$(TOP).sv --views $(FLOW_
 
 views-check: views-ss views-ff views-copies
 	$(call flow-check,views-check,$(VIEWS_CHECK),$(FLOW_VIEWS_WORK)/check.rpt,$(VIEWS_FILES) rtl/$(TOP).sv scripts/check_views.py)
+
+# Port slacks of each timing model in a small top against the routed block,
+# each corner in sessions of its own: the block first, whose figures the top
+# then takes
+VIEWS_MODEL_RUN = $(FLOW_ENV) VIEWS_CORNER=$(1) MODEL_PART=$(2) $(PNR) -exit scripts/model_check.tcl
+VIEWS_MODEL_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef $(FLOW_VIEWS)/$(TOP).lef \
+  $(FLOW_VIEWS)/$(TOP)_func.sdc constraints scripts/model_check.tcl flow/settings.tcl
+
+views-model: views-model-ss views-model-ff
+
+views-model-ss: views-ss
+	$(call flow-check,views-model-ss,( $(call VIEWS_MODEL_RUN,ss,block) && $(call VIEWS_MODEL_RUN,ss,model) ),$(FLOW_VIEWS_WORK)/model_ss.rpt,$(VIEWS_MODEL_INPUTS) $(FLOW_VIEWS)/$(TOP)_ss.lib)
+
+views-model-ff: views-ss views-ff
+	$(call flow-check,views-model-ff,( $(call VIEWS_MODEL_RUN,ff,block) && $(call VIEWS_MODEL_RUN,ff,model) ),$(FLOW_VIEWS_WORK)/model_ff.rpt,$(VIEWS_MODEL_INPUTS) $(FLOW_VIEWS)/$(TOP)_ff.lib)

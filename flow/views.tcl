@@ -48,7 +48,8 @@ proc write_text {file text} {
 
 # Model constraints
 # A timing model can count the driving cell of the clock port into every arc,
-# so the copy that the models are written from has no set_driving_cell.
+# so the copy that the models are written from has no set_driving_cell. The
+# present model writer gave the same model with it, but another may not.
 set model_sdc $work/func_model.sdc
 set kept {}
 set dropped 0
