@@ -130,7 +130,6 @@ report_clock_figures "after the tree"
 timing_line "after the tree"
 
 # Repair, hold with a margin at both corners
-set setup_margin 0
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

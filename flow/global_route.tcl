@@ -33,7 +33,7 @@ timing_line "global route"
 # Hold keeps a smaller margin here, since the routes are known.
 lassign [cell_counts] cells_routed buffers_routed
 set hold_margin 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

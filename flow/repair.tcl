@@ -9,7 +9,7 @@ set_dont_use $dont_use
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 estimate_parasitics -placement
 puts "flow: [format {WNS %.1f ps, TNS %.1f ps after repair} [sta::worst_slack -max] [sta::total_negative_slack -max]]"

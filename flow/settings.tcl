@@ -60,5 +60,12 @@ set scan_band 5.4
 
 # Placement
 set place_density 0.62
+
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Repair
+# Setup slack that repair aims at in placement, after the tree and at global
+# route. The estimate of a path drops by up to 60 ps from one stage to the
+# next, so repair that aims at zero leaves the routed block a margin of chance.
+set setup_margin 40
