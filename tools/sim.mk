@@ -23,7 +23,7 @@ $(BENCH_CELLS): scripts/sim_cells.sh
 # Warnings are reported in the build log and stop nothing, as in sign-off.
 $(BENCH_BIN): $(BENCH_FILES) rtl/files.f
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 0 \
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(TOOL_THREADS) \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_FILES) >$(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -53,6 +53,48 @@ bench: $(BENCH_BIN)
 	echo "bench: $$(echo "$$(date +%s.%N) - $$total_start" | bc) s for all runs, logs in $(BENCH_DIR)/logs"; \
 	sed -n 's/^FIGURE /bench: figure /p' $(BENCH_DIR)/logs/workload.log 2>/dev/null; \
 	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
+
+# Unit testbenches. A bench passes only when its last line of its own is
+# "NAME PASS", with no error or FAIL in its log.
+UNIT_DIR = $(BENCH_DIR)/unit
+UNIT_BENCHES := search_tb cancel_tb link_tb
+UNIT_SEARCH_DATA = $(UNIT_DIR)/search_data
+UNIT_CANCEL_DATA = $(UNIT_DIR)/cancel_data
+
+.PHONY: unit
+
+$(UNIT_DIR)/%/bench: tb/unit/%.sv $(BENCH_RTL) $(wildcard rtl/models/*.sv) $(BENCH_CELLS) rtl/files.f
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(TOOL_THREADS) \
+	  $(if $(filter search_tb,$*),-GLAGS=$(LAGS)) \
+	  --top-module $* --Mdir $(@D) -o bench \
+	  $(BENCH_RTL) $(wildcard rtl/models/*.sv) $(BENCH_CELLS) tb/unit/$*.sv \
+	  >$(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+$(UNIT_SEARCH_DATA)/count.hex: tb/unit/search_tb.py $(wildcard model/*.py) $(wildcard tests/cases/*/window*.hex)
+	python3 tb/unit/search_tb.py $(@D)
+
+$(UNIT_CANCEL_DATA)/params.hex: tb/unit/cancel_tb.py $(wildcard model/*.py)
+	python3 tb/unit/cancel_tb.py $(@D)
+
+define unit-run
+start=$$(date +%s.%N); status=0; \
+$(UNIT_DIR)/$(1)/bench $(2) >$(UNIT_DIR)/logs/$(1).log 2>&1 || status=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+log=$(UNIT_DIR)/logs/$(1).log; \
+last=$$(grep -v '^- ' $$log | tail -1); \
+if [ $$status -eq 0 ] && [ "$$last" = "$(1) PASS" ] && ! grep -qE '%Error|%Fatal|ERROR|FAIL' $$log; \
+then verdict=pass; else verdict=FAIL; failed="$$failed $(1)"; fi; \
+printf '%-10s %-5s %6.2f s  %s\n' $(1) $$verdict $$seconds "$$(grep -v '^- ' $$log | grep -E '^$(1): [0-9]+ passed' | tail -1)";
+endef
+
+unit: $(UNIT_BENCHES:%=$(UNIT_DIR)/%/bench) $(UNIT_SEARCH_DATA)/count.hex $(UNIT_CANCEL_DATA)/params.hex
+	@mkdir -p $(UNIT_DIR)/logs
+	@failed=""; \
+	$(call unit-run,search_tb,+data=$(UNIT_SEARCH_DATA)) \
+	$(call unit-run,cancel_tb,+data=$(UNIT_CANCEL_DATA) +cases=$$(grep -c . $(UNIT_CANCEL_DATA)/params.hex)) \
+	$(call unit-run,link_tb,) \
+	if [ -n "$$failed" ]; then echo "unit: failed:$$failed, logs in $(UNIT_DIR)/logs"; exit 1; fi
 
 bench-run: $(BENCH_BIN)
 	@test -n "$(TEST)" || { echo "bench-run: give TEST=name, one of $(BENCH_TESTS)"; exit 1; }
