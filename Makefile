@@ -20,7 +20,7 @@ include flow/flow.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check function bench-allones synth floorplan place equiv early
+ci: model-check unit function bench-allones synth floorplan place equiv early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function

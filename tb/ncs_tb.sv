@@ -21,6 +21,15 @@ module ncs_tb;
   // without a register would move between edges.
   localparam real INPUT_DELAY = 0.1;
 
+  // Release of a fabric reset whose end, as the main domain sees it, falls in
+  // the cycle in which a one-pass window makes its RESULT, in clk edges from the
+  // window's last sample plus word 4. The RESULT is made in the cycle that
+  // begins 2 edges after that sum, and the main domain's view of the reset ends
+  // 10 edges after the release. Both are figures of this RTL, not of the
+  // specification, so if either moves one of the two windows that use this
+  // offset fails.
+  localparam int RESULT_RELEASE_OFFSET = -7;
+
   localparam logic [7:0] CMD_CONFIG = 8'h01;
   localparam logic [7:0] CMD_START = 8'h02;
   localparam logic [7:0] CMD_READ = 8'h03;
@@ -290,6 +299,7 @@ module ncs_tb;
   int passes_measured = 0;
   int longest_pass = 0;
   int packets_checked = 0;
+  int last_word4 = 0;
 
   function automatic logic [31:0] header(logic [7:0] kind, logic [7:0] tag, logic [15:0] length);
     return {kind, tag, length};
@@ -392,6 +402,8 @@ module ncs_tb;
     end
     if ($isunknown(words[5]) || words[5] > PASS_LIMIT)
       fail($sformatf("%s: word 4 is %0d cycles, above %0d", item.name, words[5], PASS_LIMIT));
+    else
+      last_word4 = int'(words[5]);
     if (!measure_passes)
       return;
 
@@ -541,6 +553,7 @@ module ncs_tb;
   int capture_count = 0;
   bit capture_over = 1'b0;
   int captures_done = 0;
+  longint last_capture_cycle = 0;
   bit ready_forbidden = 1'b0;
 
   always @(posedge clk) begin : stream_side
@@ -581,6 +594,7 @@ module ncs_tb;
           capture_over = 1'b1;
           capture_count = 0;
           captures_done++;
+          last_capture_cycle = clk_cycles;
           last_sample_times.push_back($realtime);
         end
       end
@@ -1226,7 +1240,8 @@ module ncs_tb;
     ready_forbidden = 1'b0;
 
     // During the secondary search of pass 0, 13,800 cycles into the pass by the
-    // plan's schedule, so that the next window must start its search afresh
+    // plan's schedule (sweep 6 of 14), so that the next window must start its
+    // search afresh
     send_config(passes, threshold);
     send_start();
     stream(0);
@@ -1240,6 +1255,18 @@ module ncs_tb;
     expect_status(4, 0, 1'b0);
     wait_idle("main reset during the secondary search", 20.0);
     ready_forbidden = 1'b0;
+
+    // The secondary search's sweep counter is not reset, so the next search
+    // starts with the count that the reset left. Window 0 of the timings case
+    // has its cell (N_ID(1) 17) in the first sweep, which it loses if that sweep
+    // runs on another sweep's sequences.
+    load_case("timings");
+    send_config(1, 0);
+    send_start();
+    stream(0);
+    expect_result(0, 0);
+    wait_idle("window after a reset in the secondary search", budget(1, 1, 0));
+    load_case("basic");
 
     // After the header of a CONFIG: the body words, shaped like STATUS and
     // START headers, must be dropped
@@ -1375,13 +1402,40 @@ module ncs_tb;
     expect_status(passes, 3, 1'b0);
     wait_idle("fabric reset over a RESULT", 20.0);
 
+    // Fabric reset released at the RESULT of the next two windows, placed from
+    // their last sample and word 4 of the last RESULT received. In the first
+    // window the RESULT is made in the last cycle of the reset as the main
+    // domain sees it, so it is lost. In the second the reset ends a cycle
+    // earlier, so the RESULT is sent.
+    for (int early = 0; early < 2; early++) begin
+      longint release_cycle;
+      send_start();
+      stream(0);
+      if (early == 1)
+        expect_result(0, 0);
+      wait_captures(captures_done + 1, budget(0, 1, 0));
+      release_cycle = last_capture_cycle + last_word4 + RESULT_RELEASE_OFFSET - early;
+      while (clk_cycles < release_cycle - 300)
+        @(posedge clk);
+      fab_reset_assert();
+      do begin
+        @(posedge clk);
+        #(INPUT_DELAY);
+      end while (clk_cycles < release_cycle);
+      fab_rst_n = 1'b1;
+      send_status();
+      expect_status(passes, 4 + early, 1'b0);
+      wait_idle(early == 0 ? "fabric reset ending as the RESULT is made"
+                           : "fabric reset ending a cycle before the RESULT", budget(1, 0, 0));
+    end
+
     // Clean exchange
     send_read(0);
     expect_set(0, 0);
     send_read(1);
     expect_set(1, 0);
     send_status();
-    expect_status(passes, 3, 1'b0);
+    expect_status(passes, 5, 1'b0);
     wait_idle("exchange after the resets", budget(0, 0, 2));
   endtask
 

@@ -373,6 +373,8 @@ module cancel_tb;
     $display("cancel_tb: %0d passed, %0d failed", cases - failed, failed);
     if (failed != 0) begin
       $error("cancel_tb: %0d cases failed", failed);
+    end else begin
+      $display("cancel_tb PASS");
     end
     $finish;
   end

@@ -1,8 +1,9 @@
 // Unit testbench of the link, the sequencer, the capture and the window
 //
 // The search and cancellation steps are stand-ins that answer after a fixed
-// delay with results from a per-pass table. Every check ends in $error, and the
-// bench prints one closing line with the number of passed and failed checks.
+// delay with results from a per-pass table. Every failed check ends in $error,
+// and the bench closes with the number of passed and failed checks and, when
+// none failed, the line "link_tb PASS".
 
 module link_tb;
   import ncs_pkg::*;
@@ -507,7 +508,7 @@ module link_tb;
 
     // window 1: pass 1 is under the threshold, so the window ends after two passes
     plan_pass(0, (50'd200 << 18) + 50'd5, 10'd1023, 2'd2, 9'd335, 39'h3f_7fff_0001, 1'b1);
-    plan_pass(1, (50'd100 << 18) - 50'd1, 10'd17, 2'd1, 9'd5, 32'h1234, 1'b1);
+    plan_pass(1, (50'd100 << 18) - 50'd1, 10'd17, 2'd1, 9'd5, 39'h1234, 1'b1);
     ready_percent = 60;
     starts_before = canc_starts;
     send_header(CMD_START, 16'd0);
@@ -520,8 +521,8 @@ module link_tb;
 
     // window 2: every pass finds a cell, threshold met exactly
     plan_pass(0, 50'd100 << 18, 10'd0, 2'd0, 9'd0, 39'h40_8000_0000, 1'b0);
-    plan_pass(1, 50'h3_ffff_ffff_ffff, 10'd512, 2'd1, 9'd111, 32'h0000_0001, 1'b1);
-    plan_pass(2, 50'd101 << 18, 10'd3, 2'd2, 9'd222, 32'hffff_ffff, 1'b0);
+    plan_pass(1, 50'h3_ffff_ffff_ffff, 10'd512, 2'd1, 9'd111, 39'h1, 1'b1);
+    plan_pass(2, 50'd101 << 18, 10'd3, 2'd2, 9'd222, 39'h0_ffff_ffff, 1'b0);
     send_header(CMD_START, 16'd0);
     run_capture(2);
     for (int p = 0; p < 3; p++) begin
@@ -546,7 +547,7 @@ module link_tb;
     send_word(32'd3);
     send_word(32'd0);
     for (int p = 0; p < 4; p++) begin
-      plan_pass(p, 50'(p + 3) << 30, 10'(p * 200 + 1), 2'(p % 3), 9'(p * 80 + 2), 32'(p * 1000 - 2000), p[1]);
+      plan_pass(p, 50'(p + 3) << 30, 10'(p * 200 + 1), 2'(p % 3), 9'(p * 80 + 2), 39'(p * 1000 - 2000), p[1]);
     end
     ready_percent = 0;
     send_header(CMD_START, 16'd0);
@@ -639,7 +640,7 @@ module link_tb;
     send_word(32'd3);
     send_word(32'd0);
     for (int p = 0; p < 4; p++) begin
-      plan_pass(p, 50'd1 << (p + 40), 10'(p), 2'd0, 9'(p), 32'(p), 1'b0);
+      plan_pass(p, 50'd1 << (p + 40), 10'(p), 2'd0, 9'(p), 39'(p), 1'b0);
     end
     srch_starts = 0;
     send_header(CMD_START, 16'd0);
@@ -706,6 +707,11 @@ module link_tb;
     $display("link_tb: finished at %0t", $time);
     check(rx_q.size() == 0, "words left at the end");
     $display("link_tb: %0d passed, %0d failed", passed, failed);
+    if (failed == 0 && passed > 0) begin
+      $display("link_tb PASS");
+    end else begin
+      $error("link_tb: %0d checks failed", failed);
+    end
     $finish;
   end
 

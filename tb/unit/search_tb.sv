@@ -279,6 +279,11 @@ module search_tb;
 
     $display("LAGS %0d: longest search %0d cycles (limit %0d)", LAGS, longest, LIMIT);
     $display("search_tb: %0d passed, %0d failed", cases - failed, failed);
+    if (failed == 0) begin
+      $display("search_tb PASS");
+    end else begin
+      $error("search_tb: %0d cases failed", failed);
+    end
     $finish;
   end
 
