@@ -5,10 +5,12 @@ The modem top takes ``ncs`` as a hardened block: a routed ASAP7 layout with its
 own power grid up to M9, its signal pins on M4 and M5 at the west, north and
 south edges, and timing models at the slow and fast corners. The top places it,
 straps its supply, wires its pins from outside, and clocks it with a tree
-balanced to the block's insertion. The behaviour at the ports is given in the
-interface specification. The figures below are from the sign-off run of the
-second review's layout (run record 2026-12-20-second-review) and from the views
-that ``make views`` writes.
+balanced to the block's clock arrival at the registers that the port budgets
+count from (see Timing models). The behaviour at the ports is given in the
+interface specification. This page describes release 1.0. Its figures are from
+the recorded sign-off run of the released layout (run record
+2026-12-20-closure) and from the views that ``make views`` writes from it, and
+run record 2026-12-20-release-1.0 gives the release run on a clean checkout.
 
 Outline
 -------
@@ -19,7 +21,7 @@ Figure                         Value
 Die                            216.216 x 154.440 um (33,392 um2), origin at
                                the lower left corner
 Core                           211.896 x 150.120 um, 2.16 um inside the die
-Cells, utilization             62,853 placed cells, 49.5% of the core
+Cells, utilization             62,574 placed cells, 49.8% of the core
 Macros inside                  eight ``fakeram_256x64`` along the north and
                                south edges, two ``fakeram7_256x32`` at the
                                east edge
@@ -32,16 +34,16 @@ page is relative to its lower left corner.
 Supply
 ------
 
-``VDD`` and ``VSS`` are each one pin of ten vertical M9 straps and seven
-horizontal M8 straps, all 1.6 um wide at a pitch of 21.6 um. The M9 straps run
+``VDD`` and ``VSS`` are each one pin of 20 vertical M9 straps and 14
+horizontal M8 straps, all 1.6 um wide at a pitch of 10.8 um. The M9 straps run
 from y = 2.151 um to y = 152.289 um, and the M8 straps across nearly the full
 width.
 
 ======  =================================  =================================
 Net     M9 straps, left edge x (um)        M8 straps, lower edge y (um)
 ======  =================================  =================================
-VDD     7.26 + 21.6 k, k = 0 to 9          7.26 + 21.6 k, k = 0 to 6
-VSS     4.06 + 21.6 k, k = 0 to 9          4.06 + 21.6 k, k = 0 to 6
+VDD     7.26 + 10.8 k, k = 0 to 19         7.26 + 10.8 k, k = 0 to 13
+VSS     4.06 + 10.8 k, k = 0 to 19         4.06 + 10.8 k, k = 0 to 13
 ======  =================================  =================================
 
 The abstract closes M1 to M7 over the whole outline and leaves M8 and M9 free
@@ -54,20 +56,42 @@ also take vias from top M9 straps that cross them between the block's own M9
 straps.
 
 The limit on static drop is 3% of the supply on each rail, and it is shared
-between the levels. The block takes 2.42% of it, so the top's grid must bring
-the supply to the block's M9 pins with no more than 0.58% of drop (about
-4 mV).
+between the levels. The block's own drop, fed along its M9 pins, is 0.81% on
+``VDD`` and 0.52% on ``VSS``. The plan keeps 1% for the block, so the top's
+grid must bring the supply to the block's M9 pins with no more than 2% of drop
+(14 mV at 0.7 V).
 
 ================================================  ======================
 Figure                                            Value
 ================================================  ======================
-Power on the workload                             70.2 mW, 47.2 mW of it
-                                                  the macros' stated
-                                                  power
-Block's own static drop, fed along its M9 pins    2.42% (16.9 mV, VSS)
+Power on the workload                             70.4 mW
+Of it, the ten macros                             47.2 mW
+Block's own static drop, fed along its M9 pins    0.81% (5.7 mV, VDD)
+Kept for the block                                1%
+Left for the top's grid                           2%
 Limit on each rail, block and top together        3%
-Left for the top's grid                           0.58%
 ================================================  ======================
+
+The macros' 47.2 mW are 28.8 mW that their own Liberty views give on the
+workload, almost all of it internal power at the clock pin, and 18.4 mW that
+the specification states for them (2.0 mW for each ``fakeram_256x64`` and
+1.2 mW for each ``fakeram7_256x32``), which the sign-off's power check adds to
+each instance. The drop is therefore taken at more than twice the stated macro
+power. The rest is 11.5 mW in the registers, 4.1 mW in the clock tree and
+7.6 mW in the other logic. Three clock gates stop units while they are idle.
+
+==========================  =====================  ====================
+Gate                        Registers behind it    Open on the workload
+==========================  =====================  ====================
+``u_corr.u_gate``           3,912 (36.6%)          40.6%
+``u_xform.u_gate``          1,502 (14.0%), and     51.5%
+                            both store macros
+``u_sss.u_gate``            1,414 (13.2%)          9.4%
+none                        3,863 (36.1%)          always
+==========================  =====================  ====================
+
+The share of registers comes from the routed clock tree, and the time open
+from the workload run of the power check (run record 2026-12-20-power-grid).
 
 Pins
 ----
@@ -79,7 +103,7 @@ area is closed on M1 to M7. The pin file gives the position of each pin.
 ======  =====  ==================================================  ====  =====================
 Edge    Layer  Ports                                               Pins  Along the edge (um)
 ======  =====  ==================================================  ====  =====================
-west    M4     ``clk``, ``rst_n``, ``smp_*``                       36    y = 77.052 to 105.564
+west    M4     ``clk``, ``rst_n``, ``smp_*``                       36    y = 77.052 to 102.492
 north   M5     ``fab_clk``, ``fab_rst_n``, ``cmd_*``, ``rpt_*``    70    x = 134.076 to 140.700
 south   M5     ``test_mode``, ``scan_en``, ``scan_in``,            18    x = 83.484 to 136.476
                ``scan_out``
@@ -95,8 +119,8 @@ them so. Every crossing between them lies inside the block.
 ===========  ===========  ==================  ==================  =====================
 Clock        Frequency    Insertion at SS     Insertion at FF     Skew at SS and FF
 ===========  ===========  ==================  ==================  =====================
-``clk``      1.125 GHz    250.4 ps            155.7 ps            46.8 and 31.9 ps
-``fab_clk``  500 MHz      109.9 ps            68.0 ps             2.9 and 2.7 ps
+``clk``      1.125 GHz    242.2 ps            148.8 ps            38.2 and 26.2 ps
+``fab_clk``  500 MHz      106.3 ps            65.3 ps             3.1 and 3.5 ps
 ===========  ===========  ==================  ==================  =====================
 
 The insertion of ``clk`` is taken to the latest sink, and its skew over every
@@ -196,8 +220,9 @@ Timing through the SRAM macros rests on their typical-only views with a 10%
 derate, and the same view serves both corners, so every path through them is an
 estimate. The kit has no layout of the macros, so their cells are empty in the
 GDS, and DRC and LVS took them as black boxes with their LEF pins. The top's
-own DRC and LVS have to do the same. The power of each macro is its stated
-figure, 2.0 mW for a ``fakeram_256x64`` and 1.2 mW for a ``fakeram7_256x32``.
+own DRC and LVS have to do the same. The power of each macro is what its view
+gives on the workload plus its stated figure, as under Supply, so power and
+drop are estimates too.
 
 Timing models
 -------------
@@ -211,40 +236,44 @@ register as its latency. These are the figures that the top balances its tree
 to, measured with the board's buffer on the clock port. They are lower than the
 insertion in the table under Clocks, which is taken to the latest sink. The
 figures in this section come from ``make views-model`` on the layout of run
-record 2026-12-20-second-review.
+record 2026-12-20-closure.
 
 ===========  ==============================  ==============================
 Clock        SS early, late (mean)           FF early, late (mean)
 ===========  ==============================  ==============================
-``clk``      207.0, 248.7 ps (227.9 ps)      124.6, 146.6 ps (135.6 ps)
-``fab_clk``  98.4, 118.8 ps (108.6 ps)       61.1, 71.9 ps (66.5 ps)
+``clk``      205.8, 246.2 ps (226.0 ps)      124.2, 145.5 ps (134.9 ps)
+``fab_clk``  95.2, 115.1 ps (105.1 ps)       58.8, 69.2 ps (64.0 ps)
 ===========  ==============================  ==============================
 
-The inputs agreed within 0.8 ps, apart from the setup of ``cmd_valid`` at
-SS, where the model was 2.3 ps pessimistic. We take this to come from the
-model's tables, which are written with an ideal ramp at each port, while the
-block's port drives its routed net through the board's buffer, so that the
-edges drift apart along a long path with slow edges such as that one.
+The inputs agreed within 2.6 ps. The largest difference is at
+``cmd_data[4]`` at both corners, where the model's setup slack is 2.5 ps (SS)
+and 2.6 ps (FF) lower than the block's and its hold slack 2.1 and 2.2 ps
+higher, so the model is optimistic in hold there by that much. We take this
+to come from the model's tables, which are written with an ideal ramp at each
+port, while the block's port drives its routed net through the board's buffer,
+so that the edges drift apart along a path with slow edges.
 
 Every output was pessimistic in the model by the pessimism removal that the
 block credits between its reference register and the register that drives the
-output, 10.8 to 32.1 ps at SS and 6.1 to 16.5 ps at FF (``scan_out[4]`` and
-``scan_out[5]`` the largest). The model shares no clock path with the top's
+output, 10.1 to 21.5 ps at SS and 5.4 to 11.1 ps at FF (``scan_out[4]`` and
+``scan_out[6]`` the largest). The model shares no clock path with the top's
 registers, so the top can't credit it. The check sets that credit aside, and
-the outputs then agreed within 1.1 ps. Its tolerance of 3 ps lies above the
-2.3 ps and below the drive delay of the buffer on a clock port, 5.2 to 8.3 ps
-at SS and 3.1 to 4.5 ps at FF, which is what a model that counts the clock
-port's driving cell into every arc is off by. A model written with
+the outputs then agreed within 1.0 ps. Its tolerance of 3 ps lies above the
+inputs' 2.6 ps and below the drive delay of the buffer on a clock port, 5.2 to
+8.3 ps at SS and 3.1 to 4.5 ps at FF (measured on the layout of run record
+2026-12-20-second-review), which is what a model that counts the clock port's
+driving cell into every arc is off by. A model written with
 ``set_driving_cell`` came out identical to the one without, so that fault was
-made in a copy of each model instead. The copy failed at 118 of the 118
-compared ports at SS and at 116 at FF, where two scan inputs stayed just
-inside the tolerance, so at FF the margin is thin.
+made in a copy of each model instead, on that earlier layout. The copy failed
+at 118 of the 118 compared ports at SS and at 116 at FF, where two scan inputs
+stayed just inside the tolerance, so the margin on both sides is thin: the
+check tells a sound model from one off by a clock driver, and no finer.
 
 The port resets are not compared. The block bounds them at 800 ps without
 clock latency, but the model's setup arcs for ``rst_n`` and ``fab_rst_n``
 already have the tree to the synchronizers taken off, so under the same bound
-the model shows up to 93.3 ps more slack than the block at SS and 57.9 ps
+the model shows up to 88.7 ps more slack than the block at SS and 55.1 ps
 more at FF. When the top times its reset paths through the models, it must
-therefore bound them at 706 ps at SS and 742 ps at FF in place of 800 ps.
+therefore bound them at 711 ps at SS and 744 ps at FF in place of 800 ps.
 The clock ports have no budget of their own, ``scan_en`` and ``test_mode``
 are held low, and the models, written in operation, are not checked in shift.

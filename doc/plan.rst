@@ -394,6 +394,14 @@ hold this core size. From here on, an RTL change needs a reason from a report,
 a review finding or a failing test, and is named with that reason in its
 commit.
 
+One such change followed. The reference that the equivalence check writes
+from the RTL held unknowns behind the enables of registers that two arms of a
+``case`` loaded while another arm held them, and the check then had to take
+the reference's unknowns as don't-care. One load of each such register now
+stands ahead of the ``case``, with no change of function (the netlist of the
+former RTL proves equal to the new RTL). The netlist grew from 57,769 to
+57,830 cells, as the sign-off counts them, and the outline stayed.
+
 =====================================  ============================================
 Region                                 Place
 =====================================  ============================================
@@ -413,7 +421,51 @@ search                                 macros
 Sequencer, link                        north-east, under the link pins
 =====================================  ============================================
 
+Only the macros and the pins are placed by the script. The other regions are
+where timing-driven placement is expected to put the units, with no fence, and
+it keeps each unit and each correlator lane together but chooses their places.
+In the signed-off layout the correlator lies north of the middle, the transform
+unit in a band below it and the secondary search along the south edge, east of
+set 1 (run record 2026-12-20-setup-margin).
+
 The macros block M1 to M4 only, so signals cross them on M5 to M7. ``clk`` and
 ``rst_n`` enter at the middle of the west edge, ``fab_clk`` and ``fab_rst_n`` at
 the north edge beside the link pins, and the scan ports along the south edge
 east of set 1. Edge pins are on M4 (west and east) and M5 (north and south).
+
+Power grid
+~~~~~~~~~~
+
+Both nets run as one grid from the cells' rails to the block's pins on M9.
+Signals use M2 to M7, so M8 and M9 carry supply alone, and their pitch costs no
+signal track.
+
+=======  ===========  =========  ==========================================
+Layer    Width (um)   Pitch      Role
+=======  ===========  =========  ==========================================
+M1, M2   0.018        0.54 um    rails on the rows, joined at every M5 strap
+M5       0.12         5.4 um     vertical, core and over the macros
+M6       0.288        5.4 um     horizontal, core and over the macros
+M7       0.544        21.6 um    vertical in the core
+M7       0.544        3.6 um     vertical over the macros, down to their M4
+                                 supply bars
+M8       1.6          10.8 um    horizontal mesh
+M9       1.6          10.8 um    vertical mesh, the block's supply pins
+=======  ===========  =========  ==========================================
+
+The specification allows 3% of the supply (21 mV at 0.7 V) of static drop on
+each rail, from the modem top's bumps to every cell and macro pin, with
+2.0 mW for each 256x64 macro and 1.2 mW for each 256x32 macro. The sign-off's
+power check adds these figures to the power that the macros' own views give on
+the workload, so the drop is taken with 47.2 mW in the macros, of the block's
+70.4 mW. That current enters at the macros' M4 bars, so the macros, and not the
+cells' rails, set the drop. With M8 and M9 at 21.6 um the nearest ``VSS`` strap
+lay 7.6 um from the transform store, and the block's own drop was 2.41%
+(16.9 mV at that macro), which left the top 0.59% (4 mV). At 10.8 um, with the
+wider and denser M7 over the macros, the block's own drop fed along its M9
+pins is 0.81% on ``VDD`` (5.7 mV, at a cell by the north-east corner of set 0)
+and 0.52% on ``VSS`` (run record 2026-12-20-power-grid).
+
+We take 1% (7 mV) of the 3% for the block, which holds its measured 0.81%
+with room for an ECO, and leave 2% (14 mV) to the top's grid from its bumps to
+the block's M9 pins, which the integration notes pass on.

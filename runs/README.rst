@@ -4,23 +4,29 @@ Runs
 One row for each run that reached a stage worth recording. WNS is setup at SS
 in ``func`` and hold the worst at any corner, both by sign-off where the run
 reached it. Hold, overflow and DRC are blank where the run stopped before
-them. Each record gives the commit.
+them, and (f) marks the flow's own timing where no sign-off timed that layout.
+Each record gives the commit.
 
-==========================  ==========  =========  =======  ======  ========  =====  ==========================
-Record                      Stage       WNS (ps)   TNS      Hold    Overflow  DRC    Area (um2, cells/macros)
-==========================  ==========  =========  =======  ======  ========  =====  ==========================
-2026-12-19-synthesis-lags   synthesis   +7 (est.)  0                                 8,037 / 6,320
-2026-12-20-trial-place      placement   +9.2       0                                 8,916 / 6,320
-2026-12-20-signoff-1        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
-2026-12-20-signoff-2        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
-2026-12-20-signoff-3        sign-off    +47.2      0        +8.1    0         0      9,170 / 6,320
-2026-12-20-second-review    sign-off    +23.9      0        +8.7    0         0      9,436 / 6,320
-2026-12-20-signoff-4        sign-off    +23.9      0        +8.7    0         0      9,436 / 6,320
-==========================  ==========  =========  =======  ======  ========  =====  ==========================
+==========================  ==========  =========  =======  ========  ========  =====  ==========================
+Record                      Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2, cells/macros)
+==========================  ==========  =========  =======  ========  ========  =====  ==========================
+2026-12-19-synthesis-lags   synthesis   +7 (est.)  0                                   8,037 / 6,320
+2026-12-20-trial-place      placement   +9.2       0                                   8,916 / 6,320
+2026-12-20-signoff-1        sign-off    +47.2      0        +8.1      0         0      9,170 / 6,320
+2026-12-20-signoff-2        sign-off    +47.2      0        +8.1      0         0      9,170 / 6,320
+2026-12-20-signoff-3        sign-off    +47.2      0        +8.1      0         0      9,170 / 6,320
+2026-12-20-second-review    sign-off    +23.9      0        +8.7      0         0      9,436 / 6,320
+2026-12-20-signoff-4        sign-off    +23.9      0        +8.7      0         0      9,436 / 6,320
+2026-12-20-setup-margin     routing     +59.8 (f)  0        +7.3 (f)  0         0      9,421 / 6,320
+2026-12-20-power-grid       power, IR   +53.5 (f)  0        +8.1 (f)  0                9,449 / 6,320
+2026-12-20-closure          sign-off    +61.8      0        +8.1      0         0      9,449 / 6,320
+==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:
 
 * 2026-12-19-bench-mutants: the first bench and mutation runs.
+* 2026-12-20-mutants: better tests for the surviving mutants, and the unit
+  benches in make.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run, written
 by ``signoff run --record``; later runs must lie within 2% of them.
