@@ -20,6 +20,7 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-setup-margin     routing     +59.8 (f)  0        +7.3 (f)  0         0      9,421 / 6,320
 2026-12-20-power-grid       power, IR   +53.5 (f)  0        +8.1 (f)  0                9,449 / 6,320
 2026-12-20-closure          sign-off    +61.8      0        +8.1      0         0      9,449 / 6,320
+2026-12-20-release-1.0      release     +61.8      0        +8.1      0         0      9,449 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:
