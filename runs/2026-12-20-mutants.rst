@@ -98,7 +98,8 @@ The ten bench runs took 9.3 s and 10.6 s together in two runs of
 ``make bench`` on a shared machine, and sign-off's
 bench check counts 8.3 s of simulation for them, against 7.1 s before.
 ``test=main_reset`` and ``test=fab_reset`` also pass in ``make bench-allones``
-and ``make bench-poppy``, and from three random starts and all ones with the
+and in the four-state simulator's run of the bench (its make target is in
+``tools/``), and from three random starts and all ones with the
 mutation check's build and no mutant on. The gate-level runs (``gatesim``)
 were not run for this record, because they need the synthesized and final
 netlists of the main build. The new steps read no signal inside the design,

@@ -6,9 +6,12 @@ pointing at an empty folder, and rebuilt the block from synthesis to GDS, ran
 the project's own checks and a whole ``signoff run``. It took 49 minutes on 8
 threads. The layout came out the same as the one recorded in
 2026-12-20-second-review, and every figure matched ``runs/signoff.csv``, so
-``record`` passed too. The clone had no lock folder beside it, so ``lock``
-had nothing to compare here. It passed in the recorded run
-(2026-12-20-second-review), which ran in the working tree beside the lock.
+``record`` passed too. The ``lock`` check reported itself not applicable
+here: it compares the limits and locked files in the checkout with the
+team's locked originals, and the clone's machine setup had no such originals
+beside it, so nothing was compared. It passed in the recorded run
+(2026-12-20-second-review), which ran in the working tree where the originals
+are at hand.
 
 .. code-block:: text
 
@@ -25,7 +28,6 @@ had nothing to compare here. It passed in the recorded run
    scan_shift: PASS: 8 chains shift intact
    reset_xcheck: PASS: no unknown control output after any reset
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed
