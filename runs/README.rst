@@ -28,6 +28,9 @@ Records without a layout stage:
 * 2026-12-19-bench-mutants: the first bench and mutation runs.
 * 2026-12-20-mutants: better tests for the surviving mutants, and the unit
   benches in make.
+* 2026-12-20-power-breakdown: where the 70.4 mW of release 1.0 go, the
+  macros' and register groups' duties on the workload, and what clock gates
+  can remove.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run, written
 by ``signoff run --record``; later runs must lie within 2% of them.
