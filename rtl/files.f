@@ -7,6 +7,7 @@ rtl/ncs_sync2.sv
 rtl/ncs_reset_sync.sv
 rtl/ncs_async_fifo.sv
 rtl/ncs_capture.sv
+rtl/ncs_window_macro.sv
 rtl/ncs_window.sv
 rtl/ncs_aligner.sv
 rtl/ncs_corr_lane.sv

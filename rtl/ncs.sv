@@ -126,6 +126,7 @@ module ncs
   ncs_window u_window (
     .clk      (clk),
     .rst_n    (main_rst_n),
+    .scan_en  (scan_en),
     .cap_req  (cap_req),
     .srch_req (srch_req),
     .xf_req   (xf_req),
@@ -139,6 +140,7 @@ module ncs
   ) u_aligner (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .srch_start       (srch_start),
     .srch_set         (srch_set),
     .srch_req         (srch_req),
@@ -171,6 +173,7 @@ module ncs
   ) u_peak (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .scan_en      (scan_en),
     .search_clear (search_clear),
     .corr_valid   (corr_valid),
     .corr_re      (corr_re),

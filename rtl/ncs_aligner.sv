@@ -8,6 +8,7 @@ module ncs_aligner #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         srch_start,
   input  logic                         srch_set,
@@ -26,10 +27,12 @@ module ncs_aligner #(
   localparam int LAST_BASE = 1024 - LAGS;
   localparam int READ_DELAY = 3;
 
+  logic gclk;
+
   // start
   // The walk begins with search_clear, a cycle after srch_start, which also clears the
   // correlator and the peak search, so a start during a search restarts it cleanly.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       search_clear <= 1'b0;
     end else begin
@@ -46,7 +49,7 @@ module ncs_aligner #(
   logic        step_last;
   logic [10:0] sample_base;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       set_sel <= 1'b0;
     end else if (srch_start) begin
@@ -54,7 +57,7 @@ module ncs_aligner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       running <= 1'b0;
       lag_base <= '0;
@@ -92,7 +95,7 @@ module ncs_aligner #(
 
   assign rotate = sample_base[2:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       req_ce <= '0;
       req_addr <= '0;
@@ -126,7 +129,7 @@ module ncs_aligner #(
   logic [READ_DELAY:0][5:0] tag_step;
   logic [READ_DELAY:0][1:0] tag_rotate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || search_clear) begin
       tag_valid <= '0;
     end else begin
@@ -134,7 +137,7 @@ module ncs_aligner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     tag_step <= {tag_step[READ_DELAY-1:0], step};
     tag_rotate <= {tag_rotate[READ_DELAY-1:0], rotate};
   end
@@ -147,7 +150,7 @@ module ncs_aligner #(
 
   assign set_words = set_sel ? win_rd[1] : win_rd[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int p = 0; p < 4; p++) begin
       row_samples[2 * p] <= set_words[2'(p) + tag_rotate[READ_DELAY]][31:0];
       row_samples[2 * p + 1] <= set_words[2'(p) + tag_rotate[READ_DELAY]][63:32];
@@ -155,7 +158,7 @@ module ncs_aligner #(
     bcast_next_step <= tag_step[READ_DELAY];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || search_clear) begin
       bcast_next_valid <= 1'b0;
     end else begin
@@ -174,11 +177,27 @@ module ncs_aligner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int e = 0; e < 8; e++) begin
       bcast_sum[e] <= sample_i[e] + sample_q[e];
       bcast_diff[e] <= sample_i[e] - sample_q[e];
     end
   end
+
+  // aligner clock
+  // Open from the start until the last broadcast word is out. Row and
+  // broadcast registers then hold their last values, which no lane reads
+  // without bcast_next_valid.
+  logic gate_enable;
+
+  assign gate_enable = !rst_n || srch_start || search_clear || running || (|req_ce)
+                       || (|tag_valid) || bcast_next_valid;
+
+  ncs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
 
 endmodule

@@ -9,6 +9,7 @@ module ncs_peak #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         search_clear,
   input  logic         corr_valid,
@@ -23,12 +24,14 @@ module ncs_peak #(
 
   localparam int LAST_LAG = 1023;
 
+  logic gclk;
+
   // input register
   logic        in_valid;
   logic [24:0] in_re;
   logic [24:0] in_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     in_re <= corr_re;
     in_im <= corr_im;
   end
@@ -46,7 +49,7 @@ module ncs_peak #(
   assign operand[0] = in_re;
   assign operand[1] = in_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int r = 0; r < 2; r++) begin
       part_aa[r] <= 17'($signed(operand[r][24:16]) * $signed(operand[r][24:16]));
       part_ab[r] <= 17'($signed(operand[r][24:16]) * $signed({1'b0, operand[r][15:8]}));
@@ -62,7 +65,7 @@ module ncs_peak #(
   logic [1:0][33:0]  half_upper;
   logic [1:0][34:0]  half_lower;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int r = 0; r < 2; r++) begin
       half_upper[r] <= {part_aa[r], 16'd0} + 34'($signed({part_ab[r], 9'd0})) + 34'(part_bb[r]);
       half_lower[r] <= 35'($signed({part_ac[r], 17'd0})) + 35'({part_bc[r], 9'd0}) + 35'(part_cc[r]);
@@ -74,7 +77,7 @@ module ncs_peak #(
   logic [49:0]       square_re;
   logic [49:0]       square_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     square_re <= {half_upper[0], 16'd0} + 50'($signed(half_lower[0]));
     square_im <= {half_upper[1], 16'd0} + 50'($signed(half_lower[1]));
   end
@@ -83,11 +86,11 @@ module ncs_peak #(
   logic        metric_valid;
   logic [49:0] metric;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     metric <= square_re + square_im;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || search_clear) begin
       in_valid <= 1'b0;
       part_valid <= 1'b0;
@@ -107,7 +110,7 @@ module ncs_peak #(
   logic [9:0] lag;
   logic [1:0] sector;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || search_clear) begin
       lag <= '0;
       sector <= '0;
@@ -133,5 +136,19 @@ module ncs_peak #(
       end
     end
   end
+
+  // peak clock
+  // Open while a sum is in the pipeline, and for the clear and the done pulse.
+  logic gate_enable;
+
+  assign gate_enable = !rst_n || search_clear || corr_valid || in_valid || part_valid || half_valid
+                       || square_valid || metric_valid || srch_done;
+
+  ncs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
 
 endmodule

@@ -98,6 +98,7 @@ module link_tb;
   ncs_window u_window (
     .clk      (clk),
     .rst_n    (main_rst_n),
+    .scan_en  (1'b0),
     .cap_req  (cap_req),
     .srch_req ('0),
     .xf_req   ('0),
