@@ -87,6 +87,9 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
+set m4_tracks [lrange [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0 1]
+set m4_track_origin [lindex $m4_tracks 0]
+set m4_track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
 
 puts [format "flow: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "flow: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -114,26 +117,45 @@ proc put_macro {inst x y orientation} {
 }
 
 # Sets 0 and 1: along the north and south edges from the west corner, in
-# pairs whose pin edges face a shared channel
+# pairs whose pin edges face a shared channel. Set 0 is set 1 mirrored about
+# the horizontal, so that in both sets the clock end of the pin edge faces the
+# core. At the die edge no row would let the macro's clock buffer stand near
+# its pin, and the long wire would clock the macro well after its registers.
 set channels {}
 foreach set_index {0 1} {
   if {$set_index == 0} {
     set y [snap [expr {$core_ury - $set_height}] $macro_step_y down]
+    set orientations {R180 MX}
+    # Mirrored, the pins leave the M4 tracks, so the set moves down by rows
+    # until they are back on them
+    set y_units [expr {round($y * $dbu)}]
+    set row_units [expr {round($row_height * $dbu)}]
+    set pin_box [lindex [[lindex [[lindex [$set_master getMTerms] 0] getMPins] 0] getGeometry] 0]
+    set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set rows 0
+    while {($y_units + [$set_master getHeight] - $pin_center - $m4_track_origin) % $m4_track_pitch} {
+      set y_units [expr {$y_units - $row_units}]
+      if {[incr rows] > 16} {
+        error "no row puts the pins of a mirrored set 0 on the M4 tracks"
+      }
+    }
+    set y [expr {double($y_units) / $dbu}]
   } else {
     set y [snap $core_lly $macro_step_y up]
+    set orientations {MY R0}
   }
   set x $core_llx
   foreach macro {0 1 2 3} {
     set inst [find_macro fakeram_256x64 "*u_window*u_set${set_index}_m${macro}*"]
     if {$macro % 2 == 0} {
-      put_macro $inst $x $y MY
+      put_macro $inst $x $y [lindex $orientations 0]
       set channel_x [expr {$x + $set_width}]
       set x [snap [expr {$channel_x + $pair_channel}] $macro_step_x up]
       lappend channels [list $channel_x $y $x [expr {$y + $set_height}]]
     } else {
       # Back to back, the pairs' full-size M4 obstructions need the M4 spacing
       # between them, or the router marks every supply bar of both macros.
-      put_macro $inst $x $y R0
+      put_macro $inst $x $y [lindex $orientations 1]
       set x [snap [expr {$x + $set_width + $m4_spacing}] $macro_step_x up]
     }
   }

@@ -21,6 +21,9 @@ UTILIZATION = (46.0, 2.0)
 ASPECT_RATIO = (1.4, 0.02)
 TAP_LIMIT_UM = 30.0
 PAIR_CHANNEL_UM = (5.0, 0.1)
+# Window macros m0..m3 of each set; set 0 is set 1 mirrored about the horizontal
+SET_ORIENTATIONS = {0: (["S", "FS", "S", "FS"], "R180 MX R180 MX"),
+                    1: (["FN", "N", "FN", "N"], "MY R0 MY R0")}
 SCAN_CHAINS = {"clk": 7, "fab_clk": 1}
 SIGNAL_TOP = "M7"
 SUPPLY_ONLY = ("M8", "M9")
@@ -357,8 +360,9 @@ def check_macros(check, design):
         if len(members) != 4:
             continue
         orients = [box[4] for box in members]
+        wanted, named = SET_ORIENTATIONS[set_index]
         check.figure(f"set {set_index} orientations m0..m3", " ".join(orients),
-                     orients == ["FN", "N", "FN", "N"], "MY R0 MY R0 (DEF FN N FN N)")
+                     orients == wanted, f"{named} (DEF {' '.join(wanted)})")
         channels = [members[1][0] - members[0][2], members[3][0] - members[2][2]]
         check.figure(f"set {set_index} pin channels", " ".join(f"{c:.3f}" for c in channels) + " um",
                      all(abs(c - PAIR_CHANNEL_UM[0]) <= PAIR_CHANNEL_UM[1] for c in channels),
@@ -369,12 +373,20 @@ def check_macros(check, design):
         check.figure(f"set {set_index} channels under placement blockages", f"{covered} of 2", covered == 2, "both")
         west = all(box[2] <= middle_x for box in members) and members[0][0] - core[0] < 1.0 \
             and all(members[i][0] < members[i + 1][0] for i in range(3))
+        # Flush: the strip between a macro and the edge is narrower than its
+        # halo, so no row is lost there. Set 0 stands up to 1.08 um off the
+        # edge, where its mirrored pins meet the M4 tracks.
+        halos = [design.components[name]["halo"] or [0, 0, 0, 0] for name in
+                 (pick("fakeram_256x64", "u_window", f"u_set{set_index}_m{macro}")[0] for macro in range(4))]
         if edge == "north":
-            flush = all(core[3] - box[3] < row_height * 2 for box in members)
+            gaps = [core[3] - box[3] for box in members]
+            flush = all(gap < halo[3] for gap, halo in zip(gaps, halos))
         else:
-            flush = all(box[1] - core[1] < row_height * 2 for box in members)
-        check.figure(f"set {set_index} along the {edge} edge, west part", f"x {members[0][0]:.2f} to {members[-1][2]:.2f} um",
-                     west and flush, "flush with the core edge, west to east")
+            gaps = [box[1] - core[1] for box in members]
+            flush = all(gap < halo[1] for gap, halo in zip(gaps, halos))
+        check.figure(f"set {set_index} along the {edge} edge, west part",
+                     f"x {members[0][0]:.2f} to {members[-1][2]:.2f} um, {max(gaps):.2f} um from the edge",
+                     west and flush, "flush with the core edge (closer than the halo), west to east")
         layout[set_index] = members
     stores = pick("fakeram7_256x32", "u_xform")
     check.figure("transform store macros", ", ".join(plain(n) for n in stores) or "missing",
