@@ -98,3 +98,9 @@ reason = "Gray pointers of the command and report FIFOs"
 scheme = "qualified"
 from = ["u_link.u_cmd_fifo.store", "u_link.u_rpt_fifo.store"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+# Power on the sustained workload: 20% below release 1.0 (70.4 mW), with the
+# macros' stated figures unchanged
+[[goal]]
+figure = "power_mw"
+max = 56
