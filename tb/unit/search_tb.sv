@@ -319,7 +319,11 @@ module search_tb;
 
     // reset in either half of a cycle, then a start in the first cycle after it
     if (action == RESET) begin
-      #((offset % 2 == 1) ? 7 : 2);
+      if (offset % 2 == 1) begin
+        #7;
+      end else begin
+        #2;
+      end
       rst_n = 1'b0;
       repeat (length) @(posedge clk);
       #1;
