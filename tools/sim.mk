@@ -57,7 +57,7 @@ bench: $(BENCH_BIN)
 # Unit testbenches. A bench passes only when its last line of its own is
 # "NAME PASS", with no error or FAIL in its log.
 UNIT_DIR = $(BENCH_DIR)/unit
-UNIT_BENCHES := search_tb cancel_tb link_tb
+UNIT_BENCHES := search_tb cancel_tb link_tb window_tb
 UNIT_SEARCH_DATA = $(UNIT_DIR)/search_data
 UNIT_CANCEL_DATA = $(UNIT_DIR)/cancel_data
 
@@ -94,6 +94,7 @@ unit: $(UNIT_BENCHES:%=$(UNIT_DIR)/%/bench) $(UNIT_SEARCH_DATA)/count.hex $(UNIT
 	$(call unit-run,search_tb,+data=$(UNIT_SEARCH_DATA)) \
 	$(call unit-run,cancel_tb,+data=$(UNIT_CANCEL_DATA) +cases=$$(grep -c . $(UNIT_CANCEL_DATA)/params.hex)) \
 	$(call unit-run,link_tb,) \
+	$(call unit-run,window_tb,) \
 	if [ -n "$$failed" ]; then echo "unit: failed:$$failed, logs in $(UNIT_DIR)/logs"; exit 1; fi
 
 bench-run: $(BENCH_BIN)
