@@ -61,7 +61,8 @@ checks by their group.
        to eight cycles.
      - ``make bench-allones`` (every register and memory starting at ones);
        sign-off's gatesim on both netlists from all-ones and random starts;
-       ``make reset-xcheck`` on the routed netlist
+       ``make reset-xcheck`` on the routed netlist; for the gates of release
+       1.1, the gate rules of the window and search unit benches (DR-27)
    * - DR-06
      - Rows that a sync span only partly covers were written by neither the
        row copy nor the subtract.
@@ -179,3 +180,135 @@ the plan, the model and the RTL.
        held at the reset (padded RESULT and link STATUS expected); the
        bench's held-word check, active in every run; fails on a framer that
        drops or replaces the held word
+
+Clock gates of release 1.1
+--------------------------
+
+Release 1.1 put each window macro, with its request and read data registers,
+behind a clock gate of its own, and the aligner's and the peak search's
+registers behind one gate each (run record 2026-12-20-power-breakdown gives
+the reason). This changes the clock architecture, so the change was read
+against the requirements and the plan by a reviewer who had no part in it, who
+worked the cases below through it cycle by cycle and ran them as directed
+tests. No case found a fault in the RTL. Each test named here was seen to fail
+on a mutated copy of the RTL, which is given with it. The window bench
+(``window_tb``) compares ``win_rd`` and the macro contents in every cycle with
+a model of the window without gates. The search bench (``search_tb``) checks
+every sum and metric of each search against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Result and fix
+     - Covered by
+   * - DR-19
+     - The gate opens a cycle late: a request arrives in the cycle in which
+       its macro's gate would first open.
+     - high
+     - Already handled: the client's merged ``ce`` is in the enable, and the
+       gate's latch passes the edge at the end of that cycle, which loads the
+       request register.
+     - ``window_tb`` case "first access" and random traffic; fails in all 9
+       cases (623,023 checks) without ``merged.ce`` in the enable
+   * - DR-20
+     - Back-to-back requests from different clients to one macro, and a write
+       right after a read or the reverse.
+     - high
+     - Already handled: each request opens the gate in its own cycle, and the
+       registered ``ce`` keeps it open for the access.
+     - ``window_tb`` cases "back to back" and "read and write turns"; fail
+       without ``request.ce`` (8 of 9 cases) or without ``accessed`` (9 of 9)
+       in the enable
+   * - DR-21
+     - A READ packet or the subtractor's read-modify-write meets a closed
+       gate while it still needs the read data.
+     - high
+     - Already handled: ``win_rd`` loads only with ``accessed``, which is in
+       the enable, and holds while the gate is closed, as it held with ``ce``
+       low before.
+     - ``window_tb`` cases "read-back hold" (a row held 60 cycles) and "copy
+       and residual"; fail on the three mutants of DR-19 and DR-20
+   * - DR-22
+     - The residual's write-back must come within 6 cycles of the row's first
+       read, and a gate could add a cycle.
+     - high
+     - Already handled: the gate adds no cycle. Each of about 190,000 random
+       accesses returned its word at exactly t + 3, and the longest read to
+       write in the copy and residual case is 4 cycles.
+     - ``window_tb`` (every access's word checked at t + 3); the
+       subtractor's own distance assertions in the bench and in ``cancel_tb``
+   * - DR-23
+     - A main reset in mid-access (request registered, access not done, data
+       not taken), and an access in the first cycle after the reset.
+     - high
+     - Already handled: a request already registered completes at the first
+       edge of reset, as it did without the gate, and the gate is open
+       throughout reset.
+     - ``window_tb`` case "reset in access" (8 positions in the cycle, read
+       and write, resets of 1 and 10 cycles) and 29 resets in random
+       traffic; a gate that closes in reset fails 4,108 checks, while the
+       top-level bench passes that mutant
+   * - DR-24
+     - A start during a search, or at its end, meets a closed aligner or peak
+       gate, so the clear or the last sums are lost.
+     - high
+     - Already handled: ``srch_start`` and ``search_clear`` are in the
+       aligner's enable and ``search_clear`` in the peak's, and each gate
+       stays open while any valid bit is in its pipeline.
+     - ``search_tb`` gate cases (56 starts during a search, 32 at its end, 47
+       resets); without ``search_clear`` in the peak enable 31 fail
+   * - DR-25
+     - Scan shift and capture through the gated macros' neighbours: the
+       request and read data registers are scan flops behind the new gates.
+     - high
+     - Already handled: ``scan_en`` is the test enable of every new gate, so
+       the gates are open in shift. The macros see the requests that the
+       chains leave, as they did on the ungated clock.
+     - gate rules in ``window_tb`` and ``search_tb`` (a tied-low test enable
+       fails 1,077 and 8 checks); ``make scan-shift`` on the routed netlist
+       (8 chains)
+   * - DR-26
+     - The aligner's and peak search's data registers no longer load in every
+       cycle, so they hold other values than the ungated design's between
+       searches (12,772 closed edges on which ``row_samples`` would have
+       changed, about 49,000 for the peak's pipeline, on the workload).
+     - low
+     - No fix needed: nothing reads them without a valid bit, since each
+       correlator group restarts from its bias and the peak takes a metric
+       only with ``metric_valid``.
+     - ``search_tb`` (all 3,072 sums and metrics of each search, with random
+       ``win_rd`` between the aligner's reads); all ten bench runs
+   * - DR-27
+     - Every gate must be open while its domain is in reset. An all-ones
+       start opens the peak gate anyway, so DR-05's runs pass a peak gate
+       without ``!rst_n`` in its enable.
+     - low
+     - Every new enable has ``!rst_n``. DR-05's coverage now names the unit
+       benches' gate rules, which check that each new gate passes every edge
+       in reset and with ``scan_en`` high, and closes within three edges of
+       idle.
+     - gate rules in ``window_tb`` and ``search_tb``; without ``!rst_n``, 34
+       gate cases of ``search_tb`` fail (the window and aligner terms are
+       redundant in function and only the gate rules catch them, with 3,039
+       and 30 failures)
+   * - DR-28
+     - A start in the cycle before the old search's done lets that done out
+       one cycle after the start, together with ``search_clear``.
+     - low
+     - Present before the gates and not reachable from the sequencer, which
+       starts a search only after the previous one is done. No change; the
+       search bench allows that one cycle.
+     - ``search_tb`` (start at offset 8,475)
+   * - DR-29
+     - The plan and the integration notes named only the three former gates,
+       and the floorplan check's failure example no longer matched the
+       placed DEF.
+     - low
+     - Both documents describe the new gates, and the example turns the
+       mirrored set 0's macro back to N.
+     - the plan's section on clocks and the integration notes' power table;
+       the floorplan check's example in the flow notes, run once (exit 1)

@@ -7,10 +7,13 @@ south edges, and timing models at the slow and fast corners. The top places it,
 straps its supply, wires its pins from outside, and clocks it with a tree
 balanced to the block's clock arrival at the registers that the port budgets
 count from (see Timing models). The behaviour at the ports is given in the
-interface specification. This page describes release 1.0. Its figures are from
-the recorded sign-off run of the released layout (run record
-2026-12-20-closure) and from the views that ``make views`` writes from it, and
-run record 2026-12-20-release-1.0 gives the release run on a clean checkout.
+interface specification. This page describes release 1.1. Its figures are from
+the recorded sign-off run of the released layout and from the views that
+``make views`` writes from it (run record 2026-12-20-clock-gates), and run record
+2026-12-20-release-1.1 gives the release run on a clean checkout. Release 1.1
+has the ports, pins, outline and supply pins of release 1.0, and draws 47.9 mW
+on the workload against 70.4 mW. Its clock gates change the block's clock tree,
+so the top balances to the figures under Timing models below.
 
 Outline
 -------
@@ -21,7 +24,7 @@ Figure                         Value
 Die                            216.216 x 154.440 um (33,392 um2), origin at
                                the lower left corner
 Core                           211.896 x 150.120 um, 2.16 um inside the die
-Cells, utilization             62,574 placed cells, 49.8% of the core
+Cells, utilization             62,509 placed cells, 49.8% of the core
 Macros inside                  eight ``fakeram_256x64`` along the north and
                                south edges, two ``fakeram7_256x32`` at the
                                east edge
@@ -56,42 +59,50 @@ also take vias from top M9 straps that cross them between the block's own M9
 straps.
 
 The limit on static drop is 3% of the supply on each rail, and it is shared
-between the levels. The block's own drop, fed along its M9 pins, is 0.81% on
-``VDD`` and 0.52% on ``VSS``. The plan keeps 1% for the block, so the top's
-grid must bring the supply to the block's M9 pins with no more than 2% of drop
-(14 mV at 0.7 V).
+between the levels. The block's own drop, fed along its M9 pins, is 0.46%.
+The plan keeps 1% for the block, so the top's grid must bring the supply to
+the block's M9 pins with no more than 2% of drop (14 mV at 0.7 V).
 
 ================================================  ======================
 Figure                                            Value
 ================================================  ======================
-Power on the workload                             70.4 mW
-Of it, the ten macros                             47.2 mW
-Block's own static drop, fed along its M9 pins    0.81% (5.7 mV, VDD)
+Power on the workload                             47.9 mW
+Of it, the ten macros                             28.8 mW
+Block's own static drop, fed along its M9 pins    0.46% (3.2 mV)
 Kept for the block                                1%
 Left for the top's grid                           2%
 Limit on each rail, block and top together        3%
 ================================================  ======================
 
-The macros' 47.2 mW are 28.8 mW that their own Liberty views give on the
+The macros' 28.8 mW are 10.4 mW that their own Liberty views give on the
 workload, almost all of it internal power at the clock pin, and 18.4 mW that
 the specification states for them (2.0 mW for each ``fakeram_256x64`` and
 1.2 mW for each ``fakeram7_256x32``), which the sign-off's power check adds to
-each instance. The drop is therefore taken at more than twice the stated macro
-power. The rest is 11.5 mW in the registers, 4.1 mW in the clock tree and
-7.6 mW in the other logic. Three clock gates stop units while they are idle.
+each instance. The drop is therefore taken at more than the stated macro
+power. The rest is 9.2 mW in the registers, 2.8 mW in the clock tree and
+7.2 mW in the other logic. Thirteen clock gates stop units and macros while
+they are idle.
 
-==========================  =====================  ====================
-Gate                        Registers behind it    Open on the workload
-==========================  =====================  ====================
-``u_corr.u_gate``           3,912 (36.6%)          40.6%
-``u_xform.u_gate``          1,502 (14.0%), and     51.5%
-                            both store macros
-``u_sss.u_gate``            1,414 (13.2%)          9.4%
-none                        3,863 (36.1%)          always
-==========================  =====================  ====================
+====================================  =====================  ====================
+Gate                                  Registers behind it    Open on the workload
+====================================  =====================  ====================
+``u_corr.u_gate``                     3,912 (36.6%)          40.6%
+``u_xform.u_gate``                    1,502 (14.0%), and     51.5%
+                                      both store macros
+``u_sss.u_gate``                      1,414 (13.2%)          9.4%
+``u_aligner.u_gate``                  668 (6.2%)             40.5%
+``u_peak.u_gate``                     616 (5.8%)             20.9%
+``u_window.u_set0_m0.u_gate`` to      139 each (1.3%), and   24.2%
+``u_set0_m3``                         the set 0 macro
+``u_window.u_set1_m0.u_gate`` to      139 each (1.3%), and   23.3%
+``u_set1_m3``                         the set 1 macro
+none, ``clk``                         1,053 (9.8%)           always
+none, ``fab_clk``                     414 (3.9%)             always
+====================================  =====================  ====================
 
-The share of registers comes from the routed clock tree, and the time open
-from the workload run of the power check (run record 2026-12-20-power-grid).
+The registers behind each gate come from tracing the final netlist's clock
+tree, and the time open from the workload run of the power check (run record
+2026-12-20-clock-gates).
 
 Pins
 ----
@@ -119,8 +130,8 @@ them so. Every crossing between them lies inside the block.
 ===========  ===========  ==================  ==================  =====================
 Clock        Frequency    Insertion at SS     Insertion at FF     Skew at SS and FF
 ===========  ===========  ==================  ==================  =====================
-``clk``      1.125 GHz    242.2 ps            148.8 ps            38.2 and 26.2 ps
-``fab_clk``  500 MHz      106.3 ps            65.3 ps             3.1 and 3.5 ps
+``clk``      1.125 GHz    246.0 ps            150.9 ps            23.3 and 17.3 ps
+``fab_clk``  500 MHz      85.8 ps             49.9 ps             2.1 and 2.2 ps
 ===========  ===========  ==================  ==================  =====================
 
 The insertion of ``clk`` is taken to the latest sink, and its skew over every
@@ -235,31 +246,34 @@ top's registers, with the early and late arrival at the block's reference
 register as its latency. These are the figures that the top balances its tree
 to, measured with the board's buffer on the clock port. They are lower than the
 insertion in the table under Clocks, which is taken to the latest sink. The
-figures in this section come from ``make views-model`` on the layout of run
-record 2026-12-20-closure.
+figures in this section come from ``make views-model`` on the layout of
+release 1.1 (run record 2026-12-20-clock-gates). Against release 1.0 the
+mean arrival of ``clk`` moved by +3.7 ps at SS and +2.4 ps at FF, and that of
+``fab_clk`` by -20.1 and -14.8 ps.
 
 ===========  ==============================  ==============================
 Clock        SS early, late (mean)           FF early, late (mean)
 ===========  ==============================  ==============================
-``clk``      205.8, 246.2 ps (226.0 ps)      124.2, 145.5 ps (134.9 ps)
-``fab_clk``  95.2, 115.1 ps (105.1 ps)       58.8, 69.2 ps (64.0 ps)
+``clk``      209.1, 250.3 ps (229.7 ps)      126.3, 148.3 ps (137.3 ps)
+``fab_clk``  76.5, 93.5 ps (85.0 ps)         44.9, 53.4 ps (49.2 ps)
 ===========  ==============================  ==============================
 
-The inputs agreed within 2.6 ps. The largest difference is at
-``cmd_data[4]`` at both corners, where the model's setup slack is 2.5 ps (SS)
-and 2.6 ps (FF) lower than the block's and its hold slack 2.1 and 2.2 ps
-higher, so the model is optimistic in hold there by that much. We take this
-to come from the model's tables, which are written with an ideal ramp at each
-port, while the block's port drives its routed net through the board's buffer,
-so that the edges drift apart along a path with slow edges.
+The inputs agreed within 2.0 ps. The largest differences are at ``cmd_valid``
+(setup, 1.9 ps lower in the model at SS) and ``scan_in[3]`` (setup 2.0 ps
+lower and hold 1.7 ps higher at FF), so the model is optimistic in hold there
+by up to 1.7 ps. We take this to come from the model's tables, which are
+written with an ideal ramp at each port, while the block's port drives its
+routed net through the board's buffer, so that the edges drift apart along a
+path with slow edges. In release 1.0 the largest was 2.6 ps, at
+``cmd_data[4]``.
 
 Every output was pessimistic in the model by the pessimism removal that the
 block credits between its reference register and the register that drives the
-output, 10.1 to 21.5 ps at SS and 5.4 to 11.1 ps at FF (``scan_out[4]`` and
-``scan_out[6]`` the largest). The model shares no clock path with the top's
-registers, so the top can't credit it. The check sets that credit aside, and
-the outputs then agreed within 1.0 ps. Its tolerance of 3 ps lies above the
-inputs' 2.6 ps and below the drive delay of the buffer on a clock port, 5.2 to
+output, 8.9 to 23.6 ps at SS and 4.2 to 12.3 ps at FF (``scan_out[1]`` the
+largest). The model shares no clock path with the top's registers, so the top
+can't credit it. The check sets that credit aside, and the outputs then
+agreed within 0.5 ps. Its tolerance of 3 ps lies above the
+inputs' 2.0 ps and below the drive delay of the buffer on a clock port, 5.2 to
 8.3 ps at SS and 3.1 to 4.5 ps at FF (measured on the layout of run record
 2026-12-20-second-review), which is what a model that counts the clock port's
 driving cell into every arc is off by. A model written with
@@ -272,8 +286,9 @@ check tells a sound model from one off by a clock driver, and no finer.
 The port resets are not compared. The block bounds them at 800 ps without
 clock latency, but the model's setup arcs for ``rst_n`` and ``fab_rst_n``
 already have the tree to the synchronizers taken off, so under the same bound
-the model shows up to 88.7 ps more slack than the block at SS and 55.1 ps
+the model shows up to 64.0 ps more slack than the block at SS and 38.8 ps
 more at FF. When the top times its reset paths through the models, it must
-therefore bound them at 711 ps at SS and 744 ps at FF in place of 800 ps.
+therefore bound them at 736 ps at SS and 761 ps at FF in place of 800 ps
+(711 and 744 ps for release 1.0).
 The clock ports have no budget of their own, ``scan_en`` and ``test_mode``
 are held low, and the models, written in operation, are not checked in shift.

@@ -335,11 +335,59 @@ releases, and every clock gate is open while its domain is in reset, so each
 gated flop sees reset on several edges. In ``test_mode`` the synchronizers are
 bypassed.
 
-Clock gates (``ncs_clock_gate``, around the kit's ICG cell) stop the lanes, the
-transform unit and the secondary search when they are idle, with ``scan_en`` on
-the gate's test enable. Full scan uses 8 chains, 7 on ``clk`` and 1 on
-``fab_clk``, so no chain crosses a domain, and no chain ends on a synchronizer's
-first stage.
+Clock gates (``ncs_clock_gate``, around the kit's ICG cell) stop a unit or a
+macro while it is idle, with ``scan_en`` on the gate's test enable, so every
+gate is open in scan shift. The cell latches its enable while the clock is
+low, so an enable that is high in cycle t passes the edge at the end of t.
+
+==================================  =====================================================
+Gate                                Open while
+==================================  =====================================================
+``u_corr.u_gate``                   a step, a row, a quad or a tree sum is on its way
+                                    through the lanes, or a chain load
+``u_xform.u_gate``                  the transform unit is not idle, and for its start
+                                    and done
+``u_sss.u_gate``                    the secondary search runs, and for its start and
+                                    done
+``u_window.u_setS_mM.u_gate``       a request to that macro arrives (merged ``ce``), is
+(eight)                             performed (registered ``ce``) or its data is taken
+                                    (``accessed``)
+``u_aligner.u_gate``                from ``srch_start`` until the last broadcast word
+                                    is out
+``u_peak.u_gate``                   ``search_clear``, any valid bit in the metric
+                                    pipeline, or ``srch_done``
+==================================  =====================================================
+
+Every gate is also open while the main reset is asserted. Each window macro
+sits with its request register and read data register behind its own gate,
+and a closed gate leaves all three as they were, which is what a macro with
+``ce`` low and the two registers did on the free clock. A request therefore
+still takes exactly the cycles of the section on window requests, and the
+residual's write comes within 6 cycles of its read. The aligner's row and
+broadcast registers and the peak search's pipeline hold their last values
+while closed, and nothing reads them without a valid bit. The design review
+table works the failing cases through these gates (DR-19 to DR-29).
+
+Full scan uses 8 chains, 7 on ``clk`` and 1 on ``fab_clk``, so no chain
+crosses a domain, and no chain ends on a synchronizer's first stage.
+
+Power
+~~~~~
+
+The sustained workload (the bench's ``test=workload``) sets the power figure.
+A macro's view charges almost all of its power to the edges at its clock pin,
+and a register's clock pin draws power on every edge whether it loads or not,
+so the gates above are placed where whole macros or large register groups sit
+idle for long stretches. On the workload the block draws 47.9 mW, of which
+18.4 mW are the macros' stated figures that the power check adds, 10.4 mW the
+macros' own views, 9.2 mW the registers, 2.8 mW the clock tree and 7.2 mW the
+other logic (run record 2026-12-20-clock-gates). The goal is at most 56 mW,
+20% below release 1.0's 70.4 mW. The registers left on the free ``clk`` are
+the sequencer, the capture, the subtractor, the main side of the link and the
+reset stretch (1,053, 9.8%). The subtractor, the capture and the report FIFO
+are needed in under 3% of the cycles, but together they would save about
+1.2 mW, and the cells leak 0.08 mW in all, so neither more gates nor a change
+of threshold voltage is worth its risk at present.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -402,13 +450,24 @@ stands ahead of the ``case``, with no change of function (the netlist of the
 former RTL proves equal to the new RTL). The netlist grew from 57,769 to
 57,830 cells, as the sign-off counts them, and the outline stayed.
 
+Release 1.1 changed the RTL for power. The power check's per-instance report
+of release 1.0 showed the window macros clocked in every cycle for 22% of
+accesses (run record 2026-12-20-power-breakdown), so ten clock gates were
+added, one for each window macro with its two registers and one each for the
+aligner and the peak search, without a change at the ports. The netlist has
+57,841 cells and the same 10,691 registers, and the outline stayed. The gates
+were reviewed as a change of the clock architecture (the review table's cases
+DR-19 to DR-29).
+
 =====================================  ============================================
 Region                                 Place
 =====================================  ============================================
 Set 0                                  west part of the north edge, two pairs of
                                        macros whose pin edges face a shared 5 um
-                                       channel (orientations MY and R0)
-Set 1                                  the same along the south edge, so that both
+                                       channel (orientations R180 and MX), clock
+                                       pins at the south end
+Set 1                                  along the south edge, set 0 mirrored about
+                                       the horizontal (MY and R0), so that both
                                        sets are equally far from the aligner
 Transform macros                       middle of the east edge, stacked, pins
                                        facing west
@@ -457,15 +516,17 @@ The specification allows 3% of the supply (21 mV at 0.7 V) of static drop on
 each rail, from the modem top's bumps to every cell and macro pin, with
 2.0 mW for each 256x64 macro and 1.2 mW for each 256x32 macro. The sign-off's
 power check adds these figures to the power that the macros' own views give on
-the workload, so the drop is taken with 47.2 mW in the macros, of the block's
-70.4 mW. That current enters at the macros' M4 bars, so the macros, and not the
-cells' rails, set the drop. With M8 and M9 at 21.6 um the nearest ``VSS`` strap
+the workload, so in release 1.0 the drop was taken with 47.2 mW in the macros,
+of the block's 70.4 mW. That current enters at the macros' M4 bars, so the
+macros, and not the cells' rails, set the drop. With M8 and M9 at 21.6 um the nearest ``VSS`` strap
 lay 7.6 um from the transform store, and the block's own drop was 2.41%
 (16.9 mV at that macro), which left the top 0.59% (4 mV). At 10.8 um, with the
 wider and denser M7 over the macros, the block's own drop fed along its M9
 pins is 0.81% on ``VDD`` (5.7 mV, at a cell by the north-east corner of set 0)
-and 0.52% on ``VSS`` (run record 2026-12-20-power-grid).
+and 0.52% on ``VSS`` (run record 2026-12-20-power-grid). With the clock gates of
+release 1.1 the macros draw 28.8 mW of the block's 47.9 mW, and the block's own
+drop is 0.46% (3.2 mV, run record 2026-12-20-clock-gates).
 
-We take 1% (7 mV) of the 3% for the block, which holds its measured 0.81%
-with room for an ECO, and leave 2% (14 mV) to the top's grid from its bumps to
+We take 1% (7 mV) of the 3% for the block, which held its 0.81% of release
+1.0 with room for an ECO, and leave 2% (14 mV) to the top's grid from its bumps to
 the block's M9 pins, which the integration notes pass on.

@@ -21,6 +21,8 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-power-grid       power, IR   +53.5 (f)  0        +8.1 (f)  0                9,449 / 6,320
 2026-12-20-closure          sign-off    +61.8      0        +8.1      0         0      9,449 / 6,320
 2026-12-20-release-1.0      release     +61.8      0        +8.1      0         0      9,449 / 6,320
+2026-12-20-clock-gates      sign-off    +63.6      0        +7.5      0         0      9,445 / 6,320
+2026-12-20-release-1.1      release     +63.6      0        +7.5      0         0      9,445 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:

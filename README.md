@@ -12,64 +12,71 @@ read over a 500 MHz command and report link.
 
 The routed layout: set 0 and set 1 of the window along the north and south
 edges, the transform store at the east edge, M2 to M7 signal wiring over the
-cells (run 2026-12-20-closure).
+cells (run 2026-12-20-clock-gates).
 
 ## Status
 
-**Release 1.0, signed off.** A whole `signoff run --record` of the layout built
-from commit ec0738c gave SIGNOFF PASS, with every check passed in both modes
-(`func` and `shift`) at SS, TT and FF with extracted parasitics, and the die
-area goal met (run record 2026-12-20-closure). The figures below come from that
-run. The release commit, which changed only documents and the recorded figures
-since then, was checked out clean and rebuilt with `make signoff` and
-`make views`, and `signoff run --release` passed on that build (run record
-2026-12-20-release-1.0). The project's own checks of the targets that
-`signoff` does not measure pass too. `signoff/pending` is empty.
+**Release 1.1, signed off.** Release 1.1 takes 32% of the power out of the
+sustained workload without a change at the ports, of the pass time or of the
+outline. Ten clock gates were added, one for each window macro with its
+request and read data registers and one each for the aligner and the peak
+search, because the power check showed the window macros clocked in every
+cycle for 22% of accesses (run record 2026-12-20-power-breakdown). Set 0 of
+the window was mirrored so that its macros' clock pins face the core (run
+record 2026-12-20-clock-gates). The design review table works the failing
+cases through the gates (DR-19 to DR-29), and a new unit bench holds the
+window to a model without gates.
 
-Since the second review's layout, the closure work changed four things. Setup
-repair now aims at 40 ps at every stage, because the routed margin had been
-whatever the last repair left (+23.9 ps, run record 2026-12-20-setup-margin).
-The power grid has M8 and M9 at half pitch and wider M7 over the macros, which
-took the block's own drop from 2.41% to 0.81% (run record
-2026-12-20-power-grid). The RTL was changed once after the freeze, without a
-change of function, so that equivalence holds with the reference's unknowns
-not taken as don't-care. The bench catches two more mutants, the unit benches
-run in CI, and a post-route ECO stage stands between detailed routing and the
-final views (it found nothing to mend on this layout).
+A whole `signoff run --record` of the layout built from commit 455792f gave
+SIGNOFF PASS, with every check passed in both modes at SS, TT and FF with
+extracted parasitics, the goals met (pass cycles, die area and at most 56 mW),
+and the lock of the sign-off bench and limits matched. The figures below come
+from that run (run record 2026-12-20-clock-gates). The release commit was
+checked out clean and rebuilt with `make signoff` and `make views`, and
+`signoff run --release` passed on that build (run record
+2026-12-20-release-1.1). The project's own checks of the targets that `signoff`
+does not measure pass too. `signoff/pending` is empty. Release 1.0 is commit
+9cf01dc (tag v1.0) and stays buildable from it.
 
 Closed: specification, review table, model and cases, RTL at LAGS 4, bench,
 unit benches, coverage, mutants, constraints in both modes, floorplan, power
-grid, scan, placement, clock tree, routing, ECO stage, GDS, hand-off views with
-their timing-model check, and the whole sign-off. Open: nothing is listed.
-What remains an estimate is named below the table.
+grid, scan, placement, clock tree with its gates, routing, ECO stage, GDS,
+hand-off views with their timing-model check, the power goal and the whole
+sign-off. Open: nothing is listed. What remains an estimate is named below
+the table.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV | +61.8 ps worst setup slack (sign-off, extracted) | 2026-12-20-closure |
-| Hold at SS and FF, 8 ps uncertainty | met | +8.1 ps worst (FF) | 2026-12-20-closure |
-| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | 2026-12-20-closure |
-| Scan shift | 100 MHz | +190.9 ps setup at SS; 8 chains shift intact | 2026-12-20-closure |
-| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | bench `test=workload` |
-| Results against the model | bit-exact | every RESULT and read-back set exact in 10 runs, RTL and both netlists | bench, gatesim |
-| Main clock insertion and skew | 350 ps and 80 ps | 242.2 ps and 38.2 ps at SS over every sink with the macros (148.8 and 26.2 ps at FF) | 2026-12-20-closure |
-| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 216.216 x 154.440 um (33,392 um2) | 2026-12-20-closure |
-| Cells | about 50,000 placed | 57,830 synthesized, 62,574 placed | 2026-12-20-closure |
-| SLVT share | at most 32% | 7.3% of placed cells | 2026-12-20-closure |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | 2026-12-20-closure |
-| Static IR drop | 3% a rail | 0.81% (VDD), 0.52% (VSS); 1% kept for the block, 2% left to the top | 2026-12-20-closure |
-| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean with the macros as black boxes | 2026-12-20-closure |
-| Equivalence | placed netlist equal to the RTL | equal, with the reference's unknowns not taken as don't-care | `make equiv` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.7%; 27 of 30 and 16 of 20 | 2026-12-20-closure |
-| Power on the workload | none | 70.4 mW; 47.2 mW of it in the macros (28.8 mW from their views, 18.4 mW stated) | 2026-12-20-closure |
+| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV | +61.8 ps worst setup slack | +63.6 ps worst setup slack (sign-off, extracted) |
+| Hold at SS and FF, 8 ps uncertainty | met | +8.1 ps worst (FF) | +7.5 ps worst (FF) |
+| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | met in both modes |
+| Scan shift | 100 MHz | +190.9 ps setup at SS | +149.7 ps setup at SS; 8 chains shift intact |
+| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | 19,255 cycles |
+| Results against the model | bit-exact | exact in 10 runs | every RESULT and read-back set exact in 10 runs, RTL and both netlists |
+| Main clock insertion and skew | 350 ps and 80 ps | 242.2 and 38.2 ps at SS (148.8 and 26.2 ps at FF) | 246.0 and 23.3 ps at SS (150.9 and 17.3 ps at FF), over every sink with the macros |
+| Power on the workload | none; project goal at most 56 mW | 70.4 mW (47.2 mW macros, 11.5 registers, 4.1 clock tree) | 47.9 mW (28.8 mW macros, 9.2 registers, 2.8 clock tree) |
+| Clock gates | full clock gating | 3 | 13; 9.8% of registers on the free `clk` (was 32.3%) |
+| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | the same |
+| Cells | about 50,000 placed | 57,830 synthesized, 62,574 placed | 57,841 synthesized, 62,509 placed |
+| SLVT share | at most 32% | 7.3% | 7.5% of placed cells |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 used, nothing above M7 |
+| Static IR drop | 3% a rail | 0.81% | 0.46%; 1% kept for the block, 2% left to the top |
+| DRC, LVS | no markers beyond a stock block's | 0, clean | 0 violations; LVS clean with the macros as black boxes |
+| Equivalence | placed netlist equal to the RTL | equal | equal, with the reference's unknowns not taken as don't-care |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0%, 98.7%; 27/30, 16/20 | 99.0%, 98.7%; 27 of 30 and 15 of 20 |
 
-Timing through the fakeram macros rests on their typical-only views with a 10%
-derate, so those paths are estimates. The kit has no layout of the macros, so
-DRC and LVS take them as black boxes. The power check adds the macros' stated
-power to what their views give, so power and drop are taken at more than twice
-the stated macro power. Seven mutants survive (three in the `all` draw and four
-in the `control` draw), each with its reason in run record 2026-12-20-mutants.
-The timing-model check holds both models within its 3 ps tolerance, with
-2.6 ps at its largest (integration notes, Timing models).
+The release 1.0 column is from run record 2026-12-20-closure, the release 1.1
+column from run record 2026-12-20-clock-gates. Timing through the fakeram
+macros rests on their typical-only views with a 10% derate, so those paths
+are estimates. The kit has no layout of the macros, so DRC and LVS take them
+as black boxes. The power check adds the macros' stated power to what their
+views give, so power and drop are estimates taken at more than the stated
+macro power. Eight mutants survive the locked bench (three in the `all` draw
+and five in the `control` draw). Six are those of run record
+2026-12-20-mutants, and the two new ones, in the window's gates, are caught by
+the window unit bench (run record 2026-12-20-clock-gates). The timing-model
+check holds both models within its 3 ps tolerance (integration notes, Timing
+models).
 
 ## Using the repository
 
