@@ -146,14 +146,17 @@ Mutants and unit benches
 ------------------------
 
 The mutation check caught 27 of 30 in the ``all`` draw and 15 of 20 in the
-``control`` draw (90% and 75%, against 85% and 70%). Six survivors are those
-of run record 2026-12-20-mutants, the same mutations under the names of the
-new draw. Two are new. One holds a window gate's test enable at 1, so that
-the gate never closes, and one removes the reset of a window macro's request
-and ``accessed`` registers. Neither shows at the ports in the locked bench,
-which the mutation check runs. The window unit bench fails on both, applied to
-every macro of the module: ``clock running while idle`` at the first idle
-stretch, and a ``win_rd`` that differs from its model after the first reset.
+``control`` draw (90% and 75%, against 85% and 70%). Seven survivors are
+those of run record 2026-12-20-mutants under the names of the new draw. The
+check names a mutated pin's net after one of its aliases, so the test enable
+held at 1 on ``u_sss.u_gate``, and ``!rst_n`` held in that gate's enable, now
+carry names of a window gate's nets. One survivor is new: the reset of the
+request and ``accessed`` registers of one window macro (``u_set1_m2``)
+removed. It does not show at the ports in the locked bench, which the
+mutation check runs. The window unit bench fails on it, applied to every
+macro of the module (``win_rd`` differs from its model after the first
+reset), and it also fails on a window gate's test enable held at 1
+(``clock running while idle``).
 
 ``make views`` on the same build wrote the views and passed their check, and
 the model check held both timing models within 3 ps at every compared port

@@ -72,9 +72,10 @@ are estimates. The kit has no layout of the macros, so DRC and LVS take them
 as black boxes. The power check adds the macros' stated power to what their
 views give, so power and drop are estimates taken at more than the stated
 macro power. Eight mutants survive the locked bench (three in the `all` draw
-and five in the `control` draw). Six are those of run record
-2026-12-20-mutants, and the two new ones, in the window's gates, are caught by
-the window unit bench (run record 2026-12-20-clock-gates). The timing-model
+and five in the `control` draw). Seven are those of run record
+2026-12-20-mutants, and the new one, a window macro's request registers
+without their reset, is caught by the window unit bench (run record
+2026-12-20-clock-gates). The timing-model
 check holds both models within its 3 ps tolerance (integration notes, Timing
 models).
 
