@@ -46,8 +46,11 @@ and both of its checks passed:
    views-model-ff: model_check: ok at ff, 124 ports within 3.0 ps or not compared for the reason given
 
 The earliest clock-to-output of the models fell from 219.4 ps (SS) and
-121.2 ps (FF) in release 1.0. The top reads it from the models, and we did
-not trace which output carries it.
+121.2 ps (FF) in release 1.0. Read from the SS model, it is the falling edge
+of ``rpt_data[7]`` against ``fab_clk``, whose tree is 20 ps shorter than in
+release 1.0 (85.8 against 106.3 ps at SS). The top reads it from the models,
+and the block's port budgets, with a minimum output delay of 0, are met in
+sign-off at both corners. What else shortened that path was not traced.
 
 ``signoff run signoff/ncs.toml --release`` ran last on the same build, in 25
 minutes, and its report marks the run as a release:
