@@ -63,12 +63,17 @@ Type     Name    Length  Body
 0x02     START   0       none
 0x03     READ    1       word 0 bit [0]: the set to return
 0x04     STATUS  0       none
+0x05     ABORT   0       none (from release 1.2; see Abort)
 =======  ======  ======  ===================================================
 
 Bits of a body word that the table does not name are ignored, and so is the tag
 field of a command header. A command with any other type, or with a known type
 and a different length, is rejected: its body is read and discarded, and the
 sequencer sends a status packet with the bad-command flag.
+
+Releases 1.0 and 1.1 know types 0x01 to 0x04 and reject an ABORT as a bad
+command. Release 1.2 adds ABORT and its answer, the ACK report; every other
+rule on this page holds for all three releases.
 
 Commands are executed one at a time in arrival order. The sequencer takes the
 next command only when the previous one has finished, so a command that arrives
@@ -83,6 +88,9 @@ falls once that FIFO is full. This settles every collision on the command link:
   window. The running window keeps the values it started with.
 * STATUS during a window: answered when the window ends.
 
+ABORT is the one exception: the sequencer watches the head of the command FIFO
+while a window runs, and an ABORT there ends the window early (section Abort).
+
 After a main-domain reset the pass count is four and the threshold is zero.
 
 Report packets
@@ -94,6 +102,7 @@ Type     Name     Tag                    Length  Sent
 0x81     RESULT   pass index (0 to 3)    5       at the end of every pass
 0x82     SAMPLES  set (0 or 1)           2048    in answer to READ
 0x83     STATUS   0 sequencer, 1 link    1       see below
+0x84     ACK      0                      1       in answer to ABORT (release 1.2)
 =======  =======  =====================  ======  =================================
 
 The RESULT body:
@@ -145,11 +154,33 @@ Bits     Field
 The sequencer's status packet (tag 0) has bits [3:1] at zero, and the link's
 (tag 1) has bits [0] and [31:4] at zero.
 
+An ACK body is one word:
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+[0]      capture cut: the window's capture was ended before its first pass,
+         and the window sent no RESULT
+[1]      window cut: the window sent at least one RESULT and then ended
+         before its configured pass count, although its last pass found a
+         cell
+[3:2]    zero
+[5:4]    configured pass count minus one
+[15:6]   zero
+[31:16]  windows completed since the main-domain reset, modulo 65,536
+=======  =================================================================
+
+At most one of bits [0] and [1] is set. Bits [5:4] and [31:16] are those that a
+sequencer STATUS packet sent in the same place would carry.
+
 Packets leave in the order in which the sequencer makes them. A link status
 packet goes out at the next packet boundary of the report link.
 
 Windows and passes
 ------------------
+
+This section describes a window that no ABORT cuts (release 1.2's ABORT is in
+section Abort).
 
 START arms the capture. ``smp_ready`` rises within four cycles and stays high
 until the 2,048th sample has been taken, and is low in the cycle after it. The
@@ -179,6 +210,104 @@ back-pressure.
 
 The algorithm and its arithmetic, which the results follow bit for bit, are
 given in the plan, section Signal processing.
+
+Abort
+-----
+
+ABORT (release 1.2) ends a window early and leaves the searcher idle and
+configured. Firmware sends it when the samples of a capture can no longer be
+joined, for example when the front end is retuned at the end of a measurement
+gap. Every ABORT that the sequencer takes is answered by one ACK, and the
+ACK says what was cut.
+
+While a window runs, the sequencer watches the word at the head of the command
+FIFO. An ABORT there acts as follows; commands behind it wait as usual.
+
+* During the capture, from the START until the sequencer has seen the capture
+  end (two cycles of ``clk`` after the last sample is taken): the capture is
+  cut at once. ``smp_ready`` falls no later than eight cycles of ``clk``
+  after the rising edge of ``fab_clk`` at which the ABORT header is taken,
+  when that header goes straight to the head of an empty command FIFO. No pass runs,
+  no RESULT is sent, and the ACK has bit [0] set.
+* During a pass (its search, its threshold test, its cancellation, or while
+  its RESULT waits for room in the report FIFO or is being written): the pass
+  goes on and sends its RESULT, and no further pass starts. If the window
+  would have run another pass, it is cut and the ACK, sent after that RESULT,
+  has bit [1] set. If the pass was the window's last anyway (the configured
+  count reached, or no cell found), the window completes as usual and the ACK
+  has bits [1:0] clear.
+
+The sequencer takes the ABORT itself, and sends the ACK, once the window has
+ended. The port-visible outcomes of close calls are:
+
+* An ABORT that meets the end of the capture (its header taken in the cycles
+  around the last sample) either cuts the capture or lets the first pass run;
+  which one depends on the crossing into the ``clk`` domain. The ACK says
+  which: bit [0] with no RESULT, or one RESULT followed by an ACK as for an
+  ABORT during a pass.
+* An ABORT that reaches the head while a RESULT is written is seen at its last
+  word; one that reaches the head a cycle later lets the next pass run too.
+  The RESULT tags and the ACK say how many passes ran.
+
+Elsewhere the ABORT is an ordinary command, executed in arrival order:
+
+* Idle: the ACK follows at once, with bits [1:0] clear.
+* Queued behind another command while a window runs (CONFIG, READ, STATUS,
+  START, or a rejected command): the ABORT is not at the head, so the window
+  runs to its end. The commands ahead of it are then executed in order, and
+  the ABORT acts on the window that one of them starts (a START), or is
+  answered idle. A capture whose stream has stopped never ends by itself, so
+  an ABORT queued behind another command cannot end it, and only a
+  main-domain reset can. Firmware that may have to abort a window must
+  therefore send no other command until the window has ended.
+* During a read-back: the SAMPLES packet is completed, and the ACK follows it
+  with bits [1:0] clear.
+* With a CONFIG queued behind it: the CONFIG is executed after the ACK, and
+  its values apply from the next window.
+* A second ABORT queued behind the first gets its own ACK, with bits [1:0]
+  clear.
+* Under back-pressure, the ACK waits for room in the report FIFO like a
+  STATUS packet, and always follows the window's last RESULT.
+
+An ABORT leaves:
+
+* Set 0 after a cut capture: every pair of samples 2k and 2k + 1 that were both
+  taken is at its place; the rest of set 0, and all of set 1, are as they were.
+* Both sets after a cut window: as the passes that ran left them. The last
+  pass found a cell, so its residual is in set (p + 1) mod 2, where p is its
+  pass index.
+* The configuration: unchanged.
+* The windows-completed count: a cut window is not counted; a window that
+  completes while an ABORT waits at the head is counted, and the ACK's count
+  includes it.
+* ``smp_ready``: low until the next START.
+
+The next START begins a new window at sample 0 of set 0, with the configuration
+as it stands then.
+
+Resets meet an ABORT as they meet any other command:
+
+* ``rst_n`` low at any point: the window, the ABORT and its ACK are abandoned,
+  and the configuration and the count return to their reset values. An ABORT
+  still in the command FIFO is lost with it. The link reports the reset with
+  its STATUS packet as usual.
+* ``rst_n`` low after the ACK's header has entered the report FIFO: the link
+  pads the ACK with a zero body word, like any report packet that the reset
+  cuts, and its STATUS packet with bit [2] set follows. Firmware ignores an
+  ACK that is followed so.
+* ``fab_rst_n`` low: both FIFOs are emptied. An ABORT still waiting at the head
+  during a pass is lost, and the window goes on. A cut already made stands; an
+  ACK that the sequencer makes while the fabric is in reset is discarded. If a
+  fabric reset discards the ACK of a cut before its body has entered the report
+  FIFO, or discards the ABORT in the cycle between its cut and its execution,
+  the next ACK reports that cut, unless a START is executed first. An ACK
+  whose body had entered the report FIFO is lost with the FIFO, and its cut
+  is not reported again.
+* An ABORT offered in the first cycle after a main-domain reset is released is
+  taken once ``cmd_ready`` rises and answered idle, with bits [1:0] clear, a
+  count of zero and the reset configuration. After a fabric reset alone, a
+  window started before it may still run: the ABORT then acts on it as above,
+  and its ACK also reports a cut whose ACK the reset discarded.
 
 Resets
 ------
