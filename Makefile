@@ -17,6 +17,7 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
 include $(wildcard tools/*.mk)
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci synth equiv early
 

@@ -5,23 +5,28 @@ FLOW_VIEWS := $(FLOW_OUT)/views
 FLOW_VIEWS_WORK := $(FLOW_OUT)/views_work
 VIEWS_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef constraints
 
-.PHONY: views views-ss views-ff views-copies views-check views-model views-model-ss views-model-ff
+# The stages that the views need first. A make of the ECO's layout, which
+# builds these itself, gives none.
+VIEWS_AFTER ?= finish
+VIEWS_AFTER_GDS ?= gds
 
-views: views-check views-model
+.PHONY: views-all views-ss views-ff views-copies views-check views-model views-model-ss views-model-ff
+
+views-all: views-check views-model
 
 # Timing model at each corner, in a session of its own. The slow session also
 # writes the abstract, the pin file and the standalone constraints.
 views-ss: private FLOW_ENV += VIEWS_CORNER=ss
-views-ss: finish
+views-ss: $(VIEWS_AFTER)
 	$(call flow-stage,views-ss,flow/views.tcl,$(FLOW_VIEWS)/$(TOP)_ss.lib,$(VIEWS_INPUTS) VIEWS_CORNER=ss)
 
 views-ff: private FLOW_ENV += VIEWS_CORNER=ff
-views-ff: finish
+views-ff: $(VIEWS_AFTER)
 	$(call flow-stage,views-ff,flow/views.tcl,$(FLOW_VIEWS)/$(TOP)_ff.lib,$(VIEWS_INPUTS) VIEWS_CORNER=ff)
 
 # Netlist, GDS and parasitics as the flow wrote them. The kit has one set of
 # extraction rules, so both corners get the same SPEF.
-views-copies: finish gds
+views-copies: $(VIEWS_AFTER) $(VIEWS_AFTER_GDS)
 	@mkdir -p $(FLOW_VIEWS)
 	@for pair in $(TOP).v:$(TOP).v $(TOP).gds:$(TOP).gds $(TOP).spef:$(TOP)_ss.spef $(TOP).spef:$(TOP)_ff.spef; do \
 	  from=$(FLOW_FINAL)/$${pair%%:*}; to=$(FLOW_VIEWS)/$${pair##*:}; \
