@@ -161,9 +161,9 @@ Bits     Field
 =======  =================================================================
 [0]      capture cut: the window's capture was ended before its first pass,
          and the window sent no RESULT
-[1]      window cut: the window sent at least one RESULT and then ended
-         before its configured pass count, although its last pass found a
-         cell
+[1]      window cut: the window ended after a pass and before its
+         configured pass count, although that pass found a cell (its RESULT
+         was sent, unless a fabric reset discarded it)
 [3:2]    zero
 [5:4]    configured pass count minus one
 [15:6]   zero
@@ -227,7 +227,9 @@ FIFO. An ABORT there acts as follows; commands behind it wait as usual.
   end (two cycles of ``clk`` after the last sample is taken): the capture is
   cut at once. ``smp_ready`` falls no later than eight cycles of ``clk``
   after the rising edge of ``fab_clk`` at which the ABORT header is taken,
-  when that header goes straight to the head of an empty command FIFO. No pass runs,
+  when that header goes straight to the head of an empty command FIFO. (The
+  crossing takes five or six edges of ``clk``, and two more cover the skew
+  between the two clock trees and the crossing's timing bound.) No pass runs,
   no RESULT is sent, and the ACK has bit [0] set.
 * During a pass (its search, its threshold test, its cancellation, or while
   its RESULT waits for room in the report FIFO or is being written): the pass
@@ -245,9 +247,9 @@ ended. The port-visible outcomes of close calls are:
   which one depends on the crossing into the ``clk`` domain. The ACK says
   which: bit [0] with no RESULT, or one RESULT followed by an ACK as for an
   ABORT during a pass.
-* An ABORT that reaches the head while a RESULT is written is seen at its last
-  word; one that reaches the head a cycle later lets the next pass run too.
-  The RESULT tags and the ACK say how many passes ran.
+* An ABORT that reaches the head about when a RESULT's last word is written
+  either ends the window after that RESULT or lets one more pass run. The
+  RESULT tags and the ACK say how many passes ran.
 
 Elsewhere the ABORT is an ordinary command, executed in arrival order:
 

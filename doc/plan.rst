@@ -530,3 +530,72 @@ drop is 0.46% (3.2 mV, run record 2026-12-20-clock-gates).
 We take 1% (7 mV) of the 3% for the block, which held its 0.81% of release
 1.0 with room for an ECO, and leave 2% (14 mV) to the top's grid from its bumps to
 the block's M9 pins, which the integration notes pass on.
+
+ECO for release 1.2
+-------------------
+
+Release 1.1 was handed off, so release 1.2's ABORT command (interface, section
+Abort) is made as an ECO on its routed database, with placement, pins, outline
+and clock tree kept. The RTL change is a patch on the frozen RTL, written so that
+the netlist change stays in front of a few registers: every register keeps its
+1.1 next state except under a condition that the register outputs decide, and
+the ECO adds logic between each such register's old D net and its D pin. The
+sequencer goes back to ``S_IDLE`` when it cuts a window, ABORT decodes as a kind
+of its own (``K_ABORT``), and the ACK reuses the STATUS path with its header and
+body bits changed. The pass counter still advances when a window is cut, as it
+would before the next pass, so ``pass`` and ``srch_set`` keep their logic.
+
+The sequencer's state codes are those of the RTL's enumeration (``S_IDLE`` 0,
+``S_EXEC`` 2, ``S_CAPTURE`` 4, ``S_PUSH`` 9), and ``K_ABORT`` is 5.
+
+=========================  =====  =====================================================
+Register                   Bits   New next state
+=========================  =====  =====================================================
+``u_seq.state``            4      ``S_IDLE`` on a cut (capture, or the last word of a
+                                  RESULT with more passes due and ABORT at the head)
+``u_seq.srch_start``       1      low on a cut
+``u_seq.kind``             [0]    ``K_ABORT`` for an ABORT header taken in ``S_IDLE``
+                           [2]
+``u_seq.status_bad``       1      kept when ``K_ABORT`` executes
+``u_seq.rpt_word``         [0]    ``cap_cut`` in the ACK's body
+                           [1]    ``win_cut`` in the ACK's body
+                           [26:24] type 0x84 in place of 0x83 in the ACK's header
+``u_capture.smp_ready``    1      low when the capture is cut
+``u_seq.cap_cut``          1      new: set by a capture cut, cleared once an ACK's body
+                                  has entered the report FIFO, or by a START
+``u_seq.win_cut``          1      new: set by a window cut, cleared likewise
+``u_seq.ack_pushed``       1      new: an ACK's body was pushed in the last cycle
+=========================  =====  =====================================================
+
+The patch reads the registers from their ``QN`` pins (every flop of the block
+is an SDFH or a DFFHQN), the command FIFO's head from
+``u_link.u_cmd_fifo.rd_valid`` and ``rd_data[31:24]``, ``[15:0]``, and the
+two synchronous resets from their synchronizers' outputs (the D nets of
+``main_stretch[0]`` and ``u_link.main_hold[0]``), ``main_stretch[7]``,
+``u_link.main_hold[7]`` and ``test_mode``, as the top and the link derive
+them. Whether the ACK's words are written in a cycle is exactly ``rpt_push``'s
+1.1 next state in ``S_PUSH``, so the patch reads that net there. The patch is
+``eco/abort_patch.sv``, synthesized alone in SLVT cells to 63 cells.
+Equivalence of the ECO's netlist with the patched RTL, synthesized afresh,
+proves the derivation.
+
+The three new registers are SDFHx1 scan flops, clocked from the tree leaf that
+clocks ``u_seq.status_bad`` and put in front of it in scan chain 6, whose
+length grows from 1,465 to 1,468 (it no longer inverts). Sinks are added to one
+leaf net and no tree cell changes, so the frozen check keeps the clock tree
+with the three flops named as exceptions.
+
+No start cell had to move because the ECO takes the fill out first: the core
+is 49.9% full of cells with fill removed, and the 66 new cells were legalized
+with every start cell locked, within a few microns of the middle of the cells
+that they share nets with. The finish stage then fills the rows again. The
+router touched only the 130 nets of the new cells. The ECO's own timing step
+then swapped two cells on the longest new path, from ``u_seq.state`` through
+the ACK's header bits into ``u_seq.rpt_word[26]``, to a faster flavour of the
+same footprint, which needs no new wire; it aims at the flow's setup margin
+of 40 ps, as repair did before routing.
+
+The ECO's sign-off bounds its size from this derivation: at most 85 cells
+added, which is the 66 above and one repair buffer for each of the 17 D pins
+that the patch drives, and at most 170 nets rerouted, which is the 130 that
+the new cells touch and two for each such buffer.

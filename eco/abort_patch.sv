@@ -18,13 +18,16 @@ module ncs_abort_patch (
   input  logic        status_bad_qn,
   input  logic        cap_cut_qn,
   input  logic        win_cut_qn,
+  input  logic        ack_pushed_qn,
   input  logic        cmd_avail_qn,
   input  logic [7:0]  cmd_type_qn,
   input  logic [15:0] cmd_length_qn,
   input  logic        stretch_qn,
+  input  logic        hold_qn,
 
-  // main-domain reset terms
+  // reset terms
   input  logic        main_sync_n,
+  input  logic        main_fifo_sync_n,
   input  logic        test_mode,
 
   // release 1.1 next states
@@ -54,7 +57,8 @@ module ncs_abort_patch (
   output logic        rpt_word26_next,
   output logic        smp_ready_next,
   output logic        cap_cut_next,
-  output logic        win_cut_next
+  output logic        win_cut_next,
+  output logic        ack_pushed_next
 );
 
   // sequencer states and command kinds of the RTL
@@ -71,6 +75,7 @@ module ncs_abort_patch (
   logic [1:0] pass;
   logic [1:0] win_passes_m1;
   logic       rst_n;
+  logic       fab_in_reset;
   logic       head_abort;
   logic       push_end;
   logic       cut_capture;
@@ -87,8 +92,10 @@ module ncs_abort_patch (
   assign pass = ~pass_qn;
   assign win_passes_m1 = ~win_passes_m1_qn;
 
-  // the sequencer's synchronous reset, as the top derives it
+  // the sequencer's synchronous reset, as the top derives it, and the report
+  // FIFO's write-side reset, as the link derives it
   assign rst_n = main_sync_n & (~stretch_qn | test_mode);
+  assign fab_in_reset = !(main_fifo_sync_n & (~hold_qn | test_mode));
 
   // ABORT at the head of the command FIFO
   assign head_abort = ~cmd_avail_qn && ~cmd_type_qn == 8'h05 && ~cmd_length_qn == 16'd0;
@@ -122,8 +129,10 @@ module ncs_abort_patch (
   assign rpt_word0_next = ack_body ? ~cap_cut_qn : rpt_word0_d;
   assign rpt_word1_next = rpt_word1_d || (ack_body && ~win_cut_qn);
 
-  // cut flags, cleared by the ACK's body once it is pushed, and by a START
-  assign cut_clear = ack_body || (state == S_EXEC && kind == K_START);
+  // cut flags, cleared once the ACK's body has entered the report FIFO, and
+  // by a START
+  assign ack_pushed_next = ack_body;
+  assign cut_clear = (~ack_pushed_qn && !fab_in_reset) || (state == S_EXEC && kind == K_START);
 
   assign cap_cut_next = rst_n && (cut_capture || (~cap_cut_qn && !cut_clear));
   assign win_cut_next = rst_n && (cut_window || (~win_cut_qn && !cut_clear));

@@ -138,3 +138,28 @@ eco-signoff: eco-final
 .PHONY: views
 views: eco-final
 	@$(ECO_FLOW) views-all VIEWS_AFTER= VIEWS_AFTER_GDS=
+
+# Unit bench of the sequencer's and capture's ABORT changes. It compares the
+# patched units with release 1.1's, renamed, on streams without ABORT.
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+ECO_UNIT_OLD := $(ECO_UNIT_DIR)/ncs_seq_v11.sv $(ECO_UNIT_DIR)/ncs_capture_v11.sv
+
+.PHONY: eco-unit
+$(ECO_UNIT_DIR)/%_v11.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	sed 's/^module $*$$/module $*_v11/' $< >$@
+
+$(ECO_UNIT_DIR)/abort_tb/bench: eco/unit/abort_tb.sv $(ECO_UNIT_OLD) $(ECO_DIR)/sources.stamp $(BENCH_CELLS)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(TOOL_THREADS) \
+	  --top-module abort_tb --Mdir $(@D) -o bench \
+	  $(ECO_RTL_FILES) $(wildcard rtl/models/*.sv) $(BENCH_CELLS) $(ECO_UNIT_OLD) eco/unit/abort_tb.sv \
+	  >$(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+eco-unit: UNIT_DIR = $(ECO_UNIT_DIR)
+eco-unit: eco-sources
+	@$(MAKE) --no-print-directory $(ECO_UNIT_DIR)/abort_tb/bench
+	@mkdir -p $(ECO_UNIT_DIR)/logs
+	@failed=""; \
+	$(call unit-run,abort_tb,) \
+	if [ -n "$$failed" ]; then echo "eco-unit: failed:$$failed, log in $(ECO_UNIT_DIR)/logs"; exit 1; fi

@@ -120,17 +120,18 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
    } kind_t;
  
    state_t        state;
-@@ -86,6 +94,9 @@
+@@ -86,6 +94,10 @@
    logic [15:0]   windows_done;
    logic          window_closed;
    logic          status_bad;
 +  logic          head_abort;
 +  logic          cap_cut;
 +  logic          win_cut;
++  logic          ack_pushed;
  
    logic [1:0]    win_passes_m1;
    logic [31:0]   win_threshold;
-@@ -134,6 +145,11 @@
+@@ -134,6 +146,11 @@
            header_kind = K_STATUS;
          end
        end
@@ -142,7 +143,7 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
        default: begin
          header_kind = K_BAD;
        end
-@@ -142,6 +158,12 @@
+@@ -142,6 +159,12 @@
  
    assign cmd_take = cmd_avail && (state == S_IDLE || state == S_BODY);
  
@@ -155,7 +156,7 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
    // report room, counting a word still on its way into the FIFO
    always_comb begin
      case (state)
-@@ -174,6 +196,11 @@
+@@ -174,6 +197,11 @@
          3'd4: push_word = found ? sss_metric[31:0] : 32'd0;
          default: push_word = result_cycles;
        endcase
@@ -167,31 +168,34 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
      end else begin
        case (push_index)
          3'd0: push_word = {RPT_STATUS, TAG_SEQUENCER, REPORT_STATUS_LENGTH};
-@@ -194,6 +221,8 @@
+@@ -194,6 +222,9 @@
        cfg_passes_m1 <= 2'd3;
        cfg_threshold <= '0;
        status_bad <= 1'b0;
 +      cap_cut <= 1'b0;
 +      win_cut <= 1'b0;
++      ack_pushed <= 1'b0;
        win_passes_m1 <= 2'd3;
        win_threshold <= '0;
        pass <= '0;
-@@ -243,6 +272,14 @@
+@@ -243,6 +274,16 @@
        if (state == S_RB_WAIT) begin
          rb_wait <= rb_wait + 1'b1;
        end
 +      // The cut flags are reported by the next ACK, and cleared once its body
-+      // goes into the report FIFO or a new window starts. An ACK that a
-+      // fabric reset drops leaves them for the next one.
-+      if (state == S_PUSH && !push_result && kind == K_ABORT && push_index != 3'd0
-+          && !fab_in_reset && !push_drop) begin
++      // has entered the report FIFO, a cycle after it is pushed, or when a new
++      // window starts. An ACK that a fabric reset drops leaves them for the
++      // next one.
++      ack_pushed <= state == S_PUSH && !push_result && kind == K_ABORT && push_index != 3'd0
++                    && !fab_in_reset && !push_drop;
++      if (ack_pushed && !fab_in_reset) begin
 +        cap_cut <= 1'b0;
 +        win_cut <= 1'b0;
 +      end
  
        case (state)
          S_IDLE: begin
-@@ -280,6 +317,8 @@
+@@ -280,6 +321,8 @@
              K_START: begin
                win_passes_m1 <= cfg_passes_m1;
                win_threshold <= cfg_threshold;
@@ -200,7 +204,7 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
                cap_start <= 1'b1;
                state <= S_CAPTURE;
              end
-@@ -291,6 +330,9 @@
+@@ -291,6 +334,9 @@
                status_bad <= 1'b0;
                state <= S_STATUS;
              end
@@ -210,7 +214,7 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
              default: begin
                status_bad <= 1'b1;
                state <= S_STATUS;
-@@ -311,7 +353,10 @@
+@@ -311,7 +357,10 @@
  
          // window
          S_CAPTURE: begin
@@ -222,7 +226,7 @@ diff -ruN a/ncs_seq.sv b/ncs_seq.sv
              srch_start <= 1'b1;
              state <= S_SEARCH;
            end
-@@ -363,10 +408,16 @@
+@@ -363,10 +412,16 @@
                window_closed <= 1'b1;
                state <= S_IDLE;
              end else begin

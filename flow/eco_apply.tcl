@@ -51,7 +51,8 @@ set handle [open $::env(ECO_SYNTH)]
 set synth_text [read $handle]
 close $handle
 set new_registers {}
-foreach register {u_seq.cap_cut u_seq.win_cut} {
+set new_list {u_seq.cap_cut u_seq.win_cut u_seq.ack_pushed}
+foreach register $new_list {
   set pattern "\\\\[string map {. \\. [ \\[ ] \\]} $register](\\\$\\S*)\\s"
   if {![regexp $pattern $synth_text -> suffix]} {
     error "register $register not found in $::env(ECO_SYNTH)"
@@ -67,7 +68,7 @@ set chain_in [pin_net $chain_next SI]
 set clock_net [pin_net $chain_next CLK]
 set enable_net [pin_net $chain_next SE]
 set added {}
-foreach register {u_seq.cap_cut u_seq.win_cut} {
+foreach register $new_list {
   set flop [odb::dbInst_create $block $scan_master [dict get $new_registers $register]]
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SE] connect $enable_net
@@ -97,8 +98,8 @@ foreach {port register} {
 }
 foreach {port register} {
   push_result_qn u_seq.push_result  found_qn u_seq.found  status_bad_qn u_seq.status_bad
-  cap_cut_qn u_seq.cap_cut  win_cut_qn u_seq.win_cut
-  cmd_avail_qn u_link.u_cmd_fifo.rd_valid  stretch_qn main_stretch[7]
+  cap_cut_qn u_seq.cap_cut  win_cut_qn u_seq.win_cut  ack_pushed_qn u_seq.ack_pushed
+  cmd_avail_qn u_link.u_cmd_fifo.rd_valid  stretch_qn main_stretch[7]  hold_qn u_link.main_hold[7]
 } {
   dict set inputs $port [pin_net [register $register] QN]
 }
@@ -108,8 +109,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set inputs "cmd_length_qn\[$bit\]" [pin_net [register "u_link.u_cmd_fifo.rd_data\[$bit\]"] QN]
 }
-# The main synchronizer's output is main_stretch[0]'s next state
+# The synchronizers' outputs are the next states of the first stretch and
+# hold registers behind them
 dict set inputs main_sync_n [pin_net [register {main_stretch[0]}] D]
+dict set inputs main_fifo_sync_n [pin_net [register {u_link.main_hold[0]}] D]
 dict set inputs test_mode [port_net test_mode]
 dict set inputs rpt_push_d [pin_net [register u_seq.rpt_push] D]
 
@@ -136,7 +139,7 @@ foreach {input output register} $replaced {
   [$flop findITerm D] connect $net
   dict set outputs $output $net
 }
-foreach {output register} {cap_cut_next u_seq.cap_cut win_cut_next u_seq.win_cut} {
+foreach {output register} {cap_cut_next u_seq.cap_cut win_cut_next u_seq.win_cut ack_pushed_next u_seq.ack_pushed} {
   set net [odb::dbNet_create $block "eco1_$output"]
   [[register $register] findITerm D] connect $net
   dict set outputs $output $net
@@ -176,7 +179,7 @@ dict for {key net} $outputs {
 }
 puts "flow: [llength $added] cells added, [llength $patch_cells] of them the patch's"
 
-# Chain files with the two new flops in front of status_bad
+# Chain files with the new flops in front of status_bad
 set handle [open $::env(ECO_CHAINS).order]
 set order_lines [split [string trim [read $handle]] \n]
 close $handle
@@ -185,8 +188,9 @@ if {$position < 0} {
   error "u_seq.status_bad is in no chain of $::env(ECO_CHAINS).order"
 }
 set chain [lindex [lindex $order_lines $position] 0]
-set order_lines [linsert $order_lines $position \
-  "$chain [dict get $new_registers u_seq.cap_cut]" "$chain [dict get $new_registers u_seq.win_cut]"]
+set order_lines [linsert $order_lines $position {*}[lmap register $new_list {
+  string cat $chain " " [dict get $new_registers $register]
+}]]
 set handle [open $out/place/scan_chains.order w]
 puts $handle [join $order_lines \n]
 close $handle
@@ -197,12 +201,14 @@ set handle [open $out/place/scan_chains.rpt w]
 foreach line $report_lines {
   if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(yes|no)(\s+.*)$} $line -> index gap1 clock gap2 length gap3 inverts rest]
       && $index == $chain} {
-    set line [format "%-6d %-8s %7d %-8s%s" $index $clock [expr {$length + 2}] $inverts $rest]
+    set length [expr {$length + [llength $new_list]}]
+    set inverts [expr {$length % 2 ? "yes" : "no"}]
+    set line [format "%-6d %-8s %7d %-8s%s" $index $clock $length $inverts $rest]
   }
   puts $handle $line
 }
 close $handle
-puts "flow: u_seq.cap_cut and u_seq.win_cut in chain $chain, in front of u_seq.status_bad"
+puts "flow: [join $new_list {, }] in chain $chain, in front of u_seq.status_bad"
 
 # Placement
 # Each new cell starts at the middle of the old cells that it shares a net

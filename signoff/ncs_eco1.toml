@@ -9,15 +9,14 @@ synth = "build/eco1/synth/ncs.v"
 def = "build/eco1/final/ncs.def"
 gds = "build/eco1/final/ncs.gds"
 
-# The start is release 1.1's routed layout as make rebuilds it. Fill is taken
-# out and put back around the new cells, so fillers may differ; the two new
+# The start is release 1.1's routed layout as make rebuilds it. The three new
 # registers join the clock tree's leaf net that clocks u_seq.status_bad, next
 # to which they sit in scan chain 6.
 [frozen]
 start = "build/ncs/final/ncs.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_seq.cap_cut*", "u_seq.win_cut*"]
-reason = "fill is redone around the ECO's cells, and the ECO adds two scan flops to a leaf of the tree"
+except = ["u_seq.cap_cut*", "u_seq.win_cut*", "u_seq.ack_pushed*"]
+reason = "the ECO adds three scan flops to a leaf of the clock tree"
 
 [[mode]]
 name = "func"
@@ -117,12 +116,12 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 figure = "power_mw"
 max = 56
 
-# ECO size, as derived in the plan's ECO section: the patch's 62 cells and two
-# scan flops, and the ECO timing stage's repairs
+# ECO size, as derived in the plan's ECO section: the patch's 63 cells and
+# three scan flops, and a repair buffer at each D pin that the patch drives
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 85
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 170
