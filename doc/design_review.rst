@@ -312,3 +312,117 @@ every sum and metric of each search against the model.
        mirrored set 0's macro back to N.
      - the plan's section on clocks and the integration notes' power table;
        the floorplan check's example in the flow notes, run once (exit 1)
+
+ABORT of release 1.2
+--------------------
+
+Release 1.2's ABORT changes the command protocol, so the change (the interface
+section Abort, the RTL patch and the plan's ECO section) was read against the
+requirements and the plan by a reviewer who had no part in it. The reviewer
+worked the cases of the interface through the patched sequencer, capture,
+link and FIFOs, and ran most of them in a small simulation of the patched RTL.
+The unit bench of the sequencer and capture (``abort_tb``, ``make eco-unit``)
+was then written from the interface and found two more cases (DR-37, DR-38).
+The RTL was changed once (DR-33, DR-37) and the interface six times. The
+patched sign-off bench adds the runs ``test=abort`` and ``test=abort_resets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - No run covered ABORT, and release 1.1's ``test=collisions`` uses type
+       0x05 with length 0 as its rejected command, so on the patched RTL it
+       receives an ACK and stops before its later collisions.
+     - high
+     - The patched bench moves the rejected case to an unassigned type and
+       adds the ABORT runs. The mutants run on the patched RTL with the
+       patched bench.
+     - ``test=collisions``, ``test=abort``, ``test=abort_resets`` on the
+       patched RTL and both netlists; mutants of the ECO's sign-off
+   * - DR-31
+     - A command queued ahead of an ABORT while the capture has stalled
+       (START, a few samples, the stream stops, STATUS, ABORT) leaves the
+       ABORT behind the head for good. No packet follows and only ``rst_n``
+       frees the block.
+     - medium
+     - The interface now states it: an ABORT behind another command cannot
+       end a stalled capture, so firmware that may have to abort a window
+       sends no other command until the window has ended. An RTL fix would
+       have to see past the FIFO's single read stage; none is made.
+     - the interface, section Abort; ``test=abort`` (an ABORT alone at the
+       head of a stalled capture is answered with bit [0])
+   * - DR-32
+     - The interface said that an ABORT in the first cycle after either reset
+       is answered idle. After a fabric reset a window can still run, and the
+       ABORT then cuts it (simulated: RESULT 0, then an ACK with bit [1]).
+     - medium
+     - The idle answer is stated for a main-domain reset only. After a
+       fabric reset the ABORT acts on a running window as usual, and its ACK
+       also reports a cut whose ACK the reset discarded.
+     - ``test=abort_resets``; ``abort_tb`` (fabric reset swept over 0 to 7
+       cycles after a capture cut and a window cut)
+   * - DR-33
+     - The cut flags were cleared when the ACK's body was made, even when a
+       fabric reset then dropped it, so the next ACK reported no cut
+       (simulated), against the interface.
+     - medium
+     - The flags are now cleared only once the body has entered the report
+       FIFO (DR-37). An ACK already in the FIFO or on the port is lost with
+       the FIFO, and the interface says that its cut is not reported again.
+     - ``abort_tb`` (discarded ACK followed by STATUS, a window or another
+       cut); ``test=abort_resets``
+   * - DR-34
+     - A main-domain reset that cuts an ACK after its header has left is
+       padded by the link with a zero body, which reads as an idle ACK.
+     - low
+     - No RTL change, since every report packet is padded so. The interface
+       says that the link STATUS with bit [2] follows, and that firmware
+       ignores such an ACK.
+     - ``test=abort_resets`` (ACK held by ``rpt_ready`` low, then ``rst_n``)
+   * - DR-35
+     - The first bound on ``smp_ready`` (six cycles of ``clk`` after the
+       ``fab_clk`` edge that takes the header) held only as a count of
+       edges, without room for the skew between the two trees or the
+       crossing's timing bound.
+     - low
+     - The bound is eight cycles, derived in the interface from the
+       crossing's five or six edges.
+     - ``test=abort`` (the fall measured against the header's edge); the
+       crossing paths in sign-off timing on the ECO's layout
+   * - DR-36
+     - Four earlier sentences of the interface no longer held in release 1.2
+       (commands one at a time, ``smp_ready`` until the 2,048th sample, the
+       window's end, the windows-completed count).
+     - low
+     - The section on windows and passes now says that it describes a window
+       that no ABORT cuts, the command section names ABORT as the one
+       exception, and the count is of completed windows, which a cut window
+       is not.
+     - ``test=abort`` (a cut capture's ``smp_ready``, the count in STATUS
+       after a cut window)
+   * - DR-37
+     - With the first fix of DR-33, a fabric reset that rises in the very
+       cycle in which the ACK's body is pushed still drops the body while the
+       flags are cleared (two checks of ``abort_tb`` failed).
+     - medium
+     - A new register, ``ack_pushed``, marks the cycle after the push, and
+       the flags are cleared then, only if the fabric is out of reset, that
+       is only when the FIFO took the word.
+     - ``abort_tb`` (all 2,136 checks pass; two failed before)
+   * - DR-38
+     - The interface said that an ABORT reaching the head while a RESULT is
+       written is seen at its last word, which the ports cannot tell apart
+       from the cycle after. It also defined bit [1] by a RESULT sent,
+       although a fabric reset can discard that RESULT.
+     - low
+     - An ABORT about the time of a RESULT's last word is a close call whose
+       outcome the RESULT tags and the ACK give. Bit [1] is defined by the
+       pass, with its RESULT sent unless a fabric reset discarded it.
+     - ``abort_tb`` (both outcomes accepted in that cycle, and logged);
+       ``test=abort`` (sweep of the ABORT's time across pass 0's RESULT)

@@ -282,7 +282,10 @@ An ABORT leaves:
 * The windows-completed count: a cut window is not counted; a window that
   completes while an ABORT waits at the head is counted, and the ACK's count
   includes it.
-* ``smp_ready``: low until the next START.
+* ``smp_ready``: low until the next START. A sample that the front end still
+  offers when a capture is cut stays offered under the rule of the ports and
+  becomes sample 0 of the next window, unless the front end withdraws it
+  (``smp_valid`` low), which it may do once the ACK has arrived.
 
 The next START begins a new window at sample 0 of set 0, with the configuration
 as it stands then.
@@ -293,10 +296,10 @@ Resets meet an ABORT as they meet any other command:
   and the configuration and the count return to their reset values. An ABORT
   still in the command FIFO is lost with it. The link reports the reset with
   its STATUS packet as usual.
-* ``rst_n`` low after the ACK's header has entered the report FIFO: the link
+* ``rst_n`` low once the ACK's header is offered on ``rpt_data``: the link
   pads the ACK with a zero body word, like any report packet that the reset
   cuts, and its STATUS packet with bit [2] set follows. Firmware ignores an
-  ACK that is followed so.
+  ACK that is followed so. An ACK still in the report FIFO is lost.
 * ``fab_rst_n`` low: both FIFOs are emptied. An ABORT still waiting at the head
   during a pass is lost, and the window goes on. A cut already made stands; an
   ACK that the sequencer makes while the fabric is in reset is discarded. If a

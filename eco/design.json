@@ -70,6 +70,7 @@
       "+test=fab_reset",
       "+test=weak",
       "+test=abort",
+      "+test=abort_close",
       "+test=abort_resets"
     ]
   },

@@ -263,6 +263,113 @@ def run_window(samples, passes=4, threshold=0):
     return Searcher(passes, threshold).window(samples)
 
 
+# report packets of the sequencer
+RPT_RESULT = 0x81
+RPT_SAMPLES = 0x82
+RPT_STATUS = 0x83
+RPT_ACK = 0x84
+CAPTURE_CUT = 1
+WINDOW_CUT = 2
+
+
+def header(kind, tag, length):
+    return (kind << 24) | (tag << 16) | length
+
+
+class Sequencer:
+    """Command level: configuration, windows-completed count and both sets, with ABORT.
+
+    Packets are lists of words. A RESULT carries its header and body words 0 to 3,
+    since word 4 is a figure of the implementation. A set is an int64 array of
+    shape (2, 2048) with a boolean mask of the samples written since the last
+    main-domain reset.
+    """
+
+    def __init__(self):
+        self.main_reset()
+
+    def main_reset(self):
+        self.passes = 4
+        self.threshold = 0
+        self.windows = 0
+        self.sets = [np.zeros((2, WINDOW), dtype=np.int64) for _ in range(2)]
+        self.known = [np.zeros(WINDOW, dtype=bool) for _ in range(2)]
+        self.unreported = 0
+
+    def fields(self):
+        return ((self.windows & 0xFFFF) << 16) | ((self.passes - 1) << 4)
+
+    def config(self, passes, threshold):
+        self.passes = passes
+        self.threshold = threshold
+        return []
+
+    def status(self, bad=False):
+        return [[header(RPT_STATUS, 0, 1), self.fields() | int(bad)]]
+
+    def read(self, index):
+        words = to_words(self.sets[index])
+        return [[header(RPT_SAMPLES, index, WINDOW)] + [int(w) for w in words]]
+
+    def ack(self, cut=0, dropped=False):
+        """ACK of an ABORT.
+
+        A fabric reset that drops the ACK before its body enters the report FIFO
+        leaves its cut to the next ACK. One that empties the FIFO after that
+        loses the packet only, so the caller discards what this returns.
+        """
+        cut |= self.unreported
+        if dropped:
+            self.unreported = cut
+            return []
+        self.unreported = 0
+        return [[header(RPT_ACK, 0, 1), self.fields() | cut]]
+
+    def abort(self, dropped=False):
+        return self.ack(0, dropped)
+
+    def start(self, samples, taken=None, abort_pass=None, ack_dropped=False):
+        """One window from START.
+
+        taken: an ABORT cuts the capture after this many samples (0 to 2,048).
+        abort_pass: an ABORT reaches the head of the command FIFO during this pass.
+        Without either the window runs as configured and no ACK is made.
+        """
+        self.unreported = 0
+        x = np.asarray(samples, dtype=np.int64)
+
+        # Capture, two samples a word
+        if taken is not None:
+            stored = taken - taken % 2
+            self.sets[0][:, :stored] = x[:, :stored]
+            self.known[0][:stored] = True
+            return self.ack(CAPTURE_CUT, ack_dropped)
+        self.sets[0] = x.copy()
+        self.known[0][:] = True
+
+        # Passes
+        packets = []
+        cut = 0
+        for index in range(self.passes):
+            searched = index % 2
+            p = run_pass(self.sets[searched], self.threshold)
+            packets.append([header(RPT_RESULT, index, 5)] + p["words"])
+            if p["found"]:
+                self.sets[1 - searched] = p["residual"]
+                self.known[1 - searched][:] = True
+            last = not p["found"] or index == self.passes - 1
+            if abort_pass is not None and index >= abort_pass:
+                cut = 0 if last else WINDOW_CUT
+                break
+            if last:
+                break
+        if not cut:
+            self.windows = (self.windows + 1) % 65536
+        if abort_pass is not None:
+            packets += self.ack(cut, ack_dropped)
+        return packets
+
+
 # sample words as on smp_data: I in [15:0], Q in [31:16]
 def to_words(x):
     x = np.asarray(x, dtype=np.int64)

@@ -495,3 +495,198 @@ def test_pass_is_fast():
     start = time.perf_counter()
     model.run_pass(x, 0)
     assert time.perf_counter() - start < 2.0
+
+
+# ABORT at the level of commands and packets
+
+ACK_HEADER = 0x8400_0001
+
+
+def case_sets(name, k):
+    folder = REPO / "tests" / "cases" / name
+    return [model.read_hex(folder / f"set{s}_{k}.hex") if (folder / f"set{s}_{k}.hex").exists()
+            else None for s in range(2)]
+
+
+def case_results(name, k):
+    lines = (REPO / "tests" / "cases" / name / f"result{k}.hex").read_text().splitlines()
+    return [[int(word, 16) for word in line.split()] for line in lines]
+
+
+def window_of(name, k):
+    return gen_cases.CASES[name].windows[k].samples()
+
+
+def configured(name):
+    sequencer = model.Sequencer()
+    case = gen_cases.CASES[name]
+    sequencer.config(case.passes, case.threshold)
+    return sequencer
+
+
+def ack_fields(packet):
+    assert packet[0] == ACK_HEADER and len(packet) == 2
+    body = packet[1]
+    assert body & 0xFFC0 & ~0x30 == 0 and (body >> 2) & 3 == 0
+    return body & 3, ((body >> 4) & 3) + 1, body >> 16
+
+
+def test_idle_abort_after_reset():
+    sequencer = model.Sequencer()
+    assert sequencer.abort() == [[ACK_HEADER, 0x30]]
+    assert sequencer.status() == [[0x8300_0001, 0x30]]
+
+
+def test_ack_fields_match_status():
+    sequencer = model.Sequencer()
+    sequencer.config(2, 7)
+    sequencer.windows = 65535
+    (ack,) = sequencer.abort()
+    (status,) = sequencer.status()
+    assert ack[1] == status[1] == 0xFFFF_0010
+
+
+def test_capture_cut_keeps_pairs():
+    basic = window_of("basic", 0)
+    workload = window_of("workload", 0)
+    for taken in (0, 1, 2, 3, 1001, 1024, 2047, 2048):
+        sequencer = configured("basic")
+        sequencer.start(basic)
+        before = [s.copy() for s in sequencer.sets]
+        packets = sequencer.start(workload, taken=taken)
+        assert len(packets) == 1
+        assert ack_fields(packets[0]) == (1, 1, 1)
+        stored = taken // 2 * 2
+        assert np.array_equal(sequencer.sets[0][:, :stored], workload[:, :stored])
+        assert np.array_equal(sequencer.sets[0][:, stored:], before[0][:, stored:])
+        assert np.array_equal(sequencer.sets[1], before[1])
+        assert (sequencer.passes, sequencer.threshold, sequencer.windows) == (1, 0, 1)
+
+
+def test_capture_cut_after_reset_leaves_rest_undefined():
+    sequencer = model.Sequencer()
+    sequencer.start(window_of("basic", 0), taken=7)
+    assert sequencer.known[0].tolist() == [True] * 6 + [False] * 2042
+    assert not sequencer.known[1].any()
+
+
+def test_window_cut_during_each_pass():
+    samples = window_of("workload", 0)
+    full = case_results("workload", 0)
+    for abort_pass in range(4):
+        sequencer = model.Sequencer()
+        packets = sequencer.start(samples, abort_pass=abort_pass)
+        *results, ack = packets
+        assert results == full[:abort_pass + 1]
+        last = abort_pass == 3
+        assert ack_fields(ack) == (0 if last else 2, 4, 1 if last else 0)
+        assert sequencer.windows == (1 if last else 0)
+
+
+def test_window_cut_leaves_sets_of_passes_run():
+    # a one-pass case and the two passes of a timings window give the sets
+    # after pass 0 and pass 1 of a window configured for four passes
+    for name, k, abort_pass in (("basic", 0, 0), ("timings", 2, 1)):
+        sequencer = model.Sequencer()
+        for previous in range(k):
+            sequencer.start(window_of(name, previous))
+        packets = sequencer.start(window_of(name, k), abort_pass=abort_pass)
+        assert [p[:5] for p in packets[:-1]] == case_results(name, k)
+        assert ack_fields(packets[-1])[0] == 2
+        expected = case_sets(name, k)
+        for s in range(2):
+            assert np.array_equal(sequencer.sets[s], expected[s])
+        residual_set = (abort_pass + 1) % 2
+        assert sequencer.known[residual_set].all()
+
+
+def test_abort_at_pass_without_cell_completes_window():
+    sequencer = configured("threshold")
+    packets = sequencer.start(window_of("threshold", 0), abort_pass=2)
+    assert packets[:-1] == case_results("threshold", 0)
+    assert ack_fields(packets[-1]) == (0, 4, 1)
+    expected = case_sets("threshold", 0)
+    for s in range(2):
+        assert np.array_equal(sequencer.sets[s], expected[s])
+    packets = sequencer.start(window_of("threshold", 1), abort_pass=0)
+    assert packets[:-1] == case_results("threshold", 1)
+    assert ack_fields(packets[-1]) == (0, 4, 2)
+
+
+def test_abort_during_pass_before_cell_missing_is_cut():
+    sequencer = configured("threshold")
+    packets = sequencer.start(window_of("threshold", 0), abort_pass=1)
+    assert packets[:-1] == case_results("threshold", 0)[:2]
+    assert ack_fields(packets[-1]) == (2, 4, 0)
+
+
+def test_abort_after_window_end_is_answered_idle():
+    sequencer = configured("threshold")
+    packets = sequencer.start(window_of("threshold", 1), abort_pass=3)
+    assert ack_fields(packets[-1]) == (0, 4, 1)
+
+
+def test_abort_keeps_configuration_and_next_start_is_fresh():
+    samples = window_of("timings", 0)
+    sequencer = configured("timings")
+    sequencer.start(samples, taken=100)
+    sequencer.start(window_of("workload", 1), abort_pass=0)
+    assert (sequencer.passes, sequencer.threshold, sequencer.windows) == (2, 0, 0)
+    assert sequencer.start(samples) == case_results("timings", 0)
+    assert sequencer.windows == 1
+
+
+def test_config_behind_abort_applies_to_next_window():
+    sequencer = configured("timings")
+    packets = sequencer.start(window_of("timings", 0), abort_pass=0)
+    assert ack_fields(packets[-1]) == (2, 2, 0)
+    sequencer.config(1, 0)
+    assert sequencer.start(window_of("timings", 0)) == case_results("timings", 0)[:1]
+    assert sequencer.status()[0][1] == 0x0001_0000
+
+
+def test_second_abort_is_answered_idle():
+    sequencer = configured("timings")
+    sequencer.start(window_of("timings", 0), abort_pass=0)
+    assert ack_fields(sequencer.abort()[0]) == (0, 2, 0)
+
+
+def test_main_reset_abandons_abort():
+    sequencer = configured("timings")
+    sequencer.start(window_of("timings", 0))
+    sequencer.start(window_of("timings", 1), taken=50, ack_dropped=True)
+    sequencer.main_reset()
+    assert sequencer.abort() == [[ACK_HEADER, 0x30]]
+    assert not any(k.any() for k in sequencer.known)
+
+
+def test_dropped_ack_reported_by_next_ack():
+    sequencer = configured("timings")
+    sequencer.start(window_of("timings", 0))
+    assert sequencer.start(window_of("timings", 1), taken=50, ack_dropped=True) == []
+    assert ack_fields(sequencer.abort()[0]) == (1, 2, 1)
+    assert ack_fields(sequencer.abort()[0]) == (0, 2, 1)
+
+    packets = sequencer.start(window_of("timings", 1), abort_pass=0, ack_dropped=True)
+    assert len(packets) == 1
+    assert ack_fields(sequencer.abort()[0]) == (2, 2, 1)
+
+
+def test_start_clears_dropped_ack():
+    sequencer = configured("timings")
+    sequencer.start(window_of("timings", 0), taken=9, ack_dropped=True)
+    sequencer.start(window_of("timings", 0))
+    assert ack_fields(sequencer.abort()[0]) == (0, 2, 1)
+
+
+def test_ack_lost_with_report_fifo_is_not_repeated():
+    sequencer = configured("timings")
+    sequencer.start(window_of("timings", 0), abort_pass=0)
+    assert ack_fields(sequencer.abort()[0]) == (0, 2, 0)
+
+
+def test_count_wraps():
+    sequencer = configured("basic")
+    sequencer.windows = 65535
+    packets = sequencer.start(window_of("basic", 0), abort_pass=0)
+    assert ack_fields(packets[-1]) == (0, 1, 0)
