@@ -21,7 +21,7 @@ include eco/eco.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function bench-allones synth floorplan place equiv early
+ci: model-check unit function eco-unit eco-function bench-allones synth floorplan place equiv early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function

@@ -163,3 +163,9 @@ eco-unit: eco-sources
 	@failed=""; \
 	$(call unit-run,abort_tb,) \
 	if [ -n "$$failed" ]; then echo "eco-unit: failed:$$failed, log in $(ECO_UNIT_DIR)/logs"; exit 1; fi
+
+# Sign-off function checks of the ECO's configuration that need only the
+# sources: the patched bench, coverage and mutants on the patched RTL
+.PHONY: eco-function
+eco-function: eco-sources
+	signoff run signoff/$(TOP)_$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function

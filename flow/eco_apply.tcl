@@ -60,26 +60,92 @@ foreach register $new_list {
   dict set new_registers $register $register$suffix
 }
 
-# New scan flops, clocked and enabled like the flop they stand in front of
-# in its chain
+# Chains as release 1.1 stitched them
+set handle [open $::env(ECO_CHAINS).order]
+set order_lines [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $::env(ECO_CHAINS).rpt]
+set report_lines [split [string trimright [read $handle]] \n]
+close $handle
+set chain_clocks {}
+foreach line $report_lines {
+  if {[regexp {^(\d+)\s+(\S+)\s+\d+\s+(yes|no)\s} $line -> index clock]} {
+    dict set chain_clocks $index $clock
+  }
+}
+set chain_flops {}
+foreach line $order_lines {
+  lassign [split $line " "] index name
+  dict lappend chain_flops $index $name
+}
+set plain_insts {}
+foreach inst [$block getInsts] {
+  dict set plain_insts [string map {\\ {}} [$inst getName]] $inst
+}
+
+# New scan flops
+# Each goes in front of the flop nearest to u_seq.status_bad in one of the
+# shortest chains on clk, so that the chains stay within a flop of each other,
+# and takes that flop's scan enable. All are clocked from status_bad's leaf,
+# beside which the placer puts them.
 set scan_master [[ord::get_db] findMaster $scan_cell]
-set chain_next [register u_seq.status_bad]
-set chain_in [pin_net $chain_next SI]
-set clock_net [pin_net $chain_next CLK]
-set enable_net [pin_net $chain_next SE]
+set anchor [register u_seq.status_bad]
+lassign [$anchor getLocation] anchor_x anchor_y
+set clock_net [pin_net $anchor CLK]
+set enable_nets {}
 set added {}
+set insertions {}
 foreach register $new_list {
-  set flop [odb::dbInst_create $block $scan_master [dict get $new_registers $register]]
+  set shortest {}
+  dict for {index flops} $chain_flops {
+    if {[dict get $chain_clocks $index] ne "clk"} {
+      continue
+    }
+    set length [llength $flops]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
+  set best {}
+  dict for {index flops} $chain_flops {
+    if {[dict get $chain_clocks $index] ne "clk" || [llength $flops] != $shortest} {
+      continue
+    }
+    # never the first flop, which the chain report names
+    foreach name [lrange $flops 1 end] {
+      if {![dict exists $plain_insts $name]} {
+        continue
+      }
+      lassign [[dict get $plain_insts $name] getLocation] x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $index $name]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no chain on clk to take $register"
+  }
+  lassign $best distance chain next_name
+  set next [dict get $plain_insts $next_name]
+  set flop_name [dict get $new_registers $register]
+  set flop [odb::dbInst_create $block $scan_master $flop_name]
   [$flop findITerm CLK] connect $clock_net
+  set enable_net [pin_net $next SE]
+  lappend enable_nets $enable_net
   [$flop findITerm SE] connect $enable_net
-  [$flop findITerm SI] connect $chain_in
-  set chain_in [odb::dbNet_create $block "eco1_[string map {. _} $register]_qn"]
-  [$flop findITerm QN] connect $chain_in
+  [$flop findITerm SI] connect [pin_net $next SI]
+  set chain_net [odb::dbNet_create $block "eco1_[string map {. _} $register]_qn"]
+  [$flop findITerm QN] connect $chain_net
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $chain_net
   dict set registers $register $flop
   lappend added $flop
+
+  set flops [dict get $chain_flops $chain]
+  dict set chain_flops $chain [linsert $flops [lsearch -exact $flops $next_name] $flop_name]
+  lappend insertions "$register in chain $chain before $next_name"
 }
-[$chain_next findITerm SI] disconnect
-[$chain_next findITerm SI] connect $chain_in
 
 # What the patch reads and drives
 # Register values come from QN, since every flop here is an SDFH or a
@@ -179,36 +245,27 @@ dict for {key net} $outputs {
 }
 puts "flow: [llength $added] cells added, [llength $patch_cells] of them the patch's"
 
-# Chain files with the new flops in front of status_bad
-set handle [open $::env(ECO_CHAINS).order]
-set order_lines [split [string trim [read $handle]] \n]
-close $handle
-set position [lsearch -regexp $order_lines {^\d+ u_seq\.status_bad\$}]
-if {$position < 0} {
-  error "u_seq.status_bad is in no chain of $::env(ECO_CHAINS).order"
-}
-set chain [lindex [lindex $order_lines $position] 0]
-set order_lines [linsert $order_lines $position {*}[lmap register $new_list {
-  string cat $chain " " [dict get $new_registers $register]
-}]]
+# Chain files with the new flops
 set handle [open $out/place/scan_chains.order w]
-puts $handle [join $order_lines \n]
-close $handle
-set handle [open $::env(ECO_CHAINS).rpt]
-set report_lines [split [string trimright [read $handle]] \n]
+dict for {index flops} $chain_flops {
+  foreach name $flops {
+    puts $handle "$index $name"
+  }
+}
 close $handle
 set handle [open $out/place/scan_chains.rpt w]
 foreach line $report_lines {
-  if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(yes|no)(\s+.*)$} $line -> index gap1 clock gap2 length gap3 inverts rest]
-      && $index == $chain} {
-    set length [expr {$length + [llength $new_list]}]
+  if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(yes|no)(\s+.*)$} $line -> index gap1 clock gap2 length gap3 inverts rest]} {
+    set length [llength [dict get $chain_flops $index]]
     set inverts [expr {$length % 2 ? "yes" : "no"}]
     set line [format "%-6d %-8s %7d %-8s%s" $index $clock $length $inverts $rest]
   }
   puts $handle $line
 }
 close $handle
-puts "flow: [join $new_list {, }] in chain $chain, in front of u_seq.status_bad"
+foreach line $insertions {
+  puts "flow: $line"
+}
 
 # Placement
 # Each new cell starts at the middle of the old cells that it shares a net
@@ -224,7 +281,7 @@ foreach inst $added {
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq $clock_net || $net eq $enable_net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq $clock_net || $net in $enable_nets} {
       continue
     }
     foreach other [$net getITerms] {
