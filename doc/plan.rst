@@ -580,22 +580,28 @@ Equivalence of the ECO's netlist with the patched RTL, synthesized afresh,
 proves the derivation.
 
 The three new registers are SDFHx1 scan flops, clocked from the tree leaf that
-clocks ``u_seq.status_bad`` and put in front of it in scan chain 6, whose
-length grows from 1,465 to 1,468 (it no longer inverts). Sinks are added to one
-leaf net and no tree cell changes, so the frozen check keeps the clock tree
-with the three flops named as exceptions.
+clocks ``u_seq.status_bad``. Each goes into one of the shortest chains on
+``clk``, in front of that chain's flop nearest to ``u_seq.status_bad``, so
+chains 4, 5 and 6 grow from 1,465 to 1,466 flops and every chain on ``clk``
+stays within a flop of the mean, as the floorplan check asks. Sinks are added
+to one leaf net and no tree cell changes, so the frozen check keeps the clock
+tree with the three flops named as exceptions.
 
 No start cell had to move because the ECO takes the fill out first: the core
 is 49.9% full of cells with fill removed, and the 66 new cells were legalized
 with every start cell locked, within a few microns of the middle of the cells
 that they share nets with. The finish stage then fills the rows again. The
-router touched only the 130 nets of the new cells. The ECO's own timing step
-then swapped two cells on the longest new path, from ``u_seq.state`` through
+router was given the 134 nets of the new cells. The ECO's own timing step
+then swapped three cells on the longest new path, from ``u_seq.state`` through
 the ACK's header bits into ``u_seq.rpt_word[26]``, to a faster flavour of the
-same footprint, which needs no new wire; it aims at the flow's setup margin
-of 40 ps, as repair did before routing.
+same footprint, which needs no new wire. It aims at the flow's setup margin
+of 40 ps, as repair did before routing. The patch's gates load the state
+registers' outputs and stand between the old logic and ``rpt_word``, which took
+the worst slack in the flow's timing to 26.4 ps before the swaps (40.4 ps
+after), where release 1.1 had 149 ps at ``rpt_word[26]``.
 
 The ECO's sign-off bounds its size from this derivation: at most 85 cells
 added, which is the 66 above and one repair buffer for each of the 17 D pins
-that the patch drives, and at most 170 nets rerouted, which is the 130 that
-the new cells touch and two for each such buffer.
+that the patch drives, and at most 170 nets rerouted, which is the 134 that
+the new cells touch, two for each such buffer, and a few neighbours whose
+wires the router lays again.

@@ -70,7 +70,6 @@
       "+test=fab_reset",
       "+test=weak",
       "+test=abort",
-      "+test=abort_close",
       "+test=abort_resets"
     ]
   },

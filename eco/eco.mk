@@ -32,7 +32,7 @@ eco-sources:
 # The patched sign-off bench on the patched RTL, in the simulator that the
 # sign-off runs use: release 1.1's runs, and the runs that the patch adds
 ECO_BENCH_TESTS ?= $(BENCH_TESTS) $(ECO_NEW_TESTS)
-ECO_NEW_TESTS ?= abort abort_close abort_resets
+ECO_NEW_TESTS ?= abort abort_resets
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory BENCH_RTL="$(ECO_RTL_FILES)" \
   BENCH_FILES="$(ECO_RTL_FILES) $(wildcard rtl/models/*.sv) $(BENCH_CELLS) $(ECO_TB)/ncs_tb.sv" \
   BENCH_DIR=$(ECO_DIR)/bench

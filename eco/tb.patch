@@ -1141,13 +1141,25 @@ diff -ruN a/ncs_tb.sv b/ncs_tb.sv
    // Watchdog
    initial begin : watchdog
      #2_000_000.0;
-@@ -1471,6 +2519,9 @@
+@@ -1471,6 +2519,21 @@
        "backpressure": run_backpressure();
        "main_reset": run_main_reset();
        "fab_reset": run_fab_reset();
 +      "abort": run_abort();
-+      "abort_close": run_abort_close();
-+      "abort_resets": run_abort_resets();
++      "abort_resets": begin
++        // The close calls follow the resets in one run, after a main reset
++        // that clears the count and the configuration.
++        run_abort_resets();
++        repeat (300) @(posedge fab_clk);
++        if (busy())
++          fail({"left over before the close calls: ", pending()});
++        main_reset_assert();
++        expect_link_status(1'b0, 1'b0);
++        repeat (40) @(posedge clk);
++        main_reset_release();
++        repeat (40) @(posedge fab_clk);
++        run_abort_close();
++      end
        default: abort({"unknown test '", test_name, "'"});
      endcase
  
