@@ -72,9 +72,10 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off: the layout to GDS from the committed files, the project's
-# own checks, then every check of signoff. Each is run even when an earlier one
-# fails, and the target fails if any did.
+# Whole sign-off: release 1.1's layout to GDS from the committed files, the
+# project's own checks and every check of signoff, then the same for the ECO
+# of release 1.2 on that layout. Each is run even when an earlier one fails,
+# and the target fails if any did.
 .PHONY: signoff
 signoff: final
 	@failed=""; \
@@ -82,4 +83,5 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -7,13 +7,15 @@ south edges, and timing models at the slow and fast corners. The top places it,
 straps its supply, wires its pins from outside, and clocks it with a tree
 balanced to the block's clock arrival at the registers that the port budgets
 count from (see Timing models). The behaviour at the ports is given in the
-interface specification. This page describes release 1.1. Its figures are from
-the recorded sign-off run of the released layout and from the views that
-``make views`` writes from it (run record 2026-12-20-clock-gates), and run record
-2026-12-20-release-1.1 gives the release run on a clean checkout. Release 1.1
-has the ports, pins, outline and supply pins of release 1.0, and draws 47.9 mW
-on the workload against 70.4 mW. Its clock gates change the block's clock tree,
-so the top balances to the figures under Timing models below.
+interface specification. This page describes release 1.2, an ECO on release
+1.1's layout that adds the command ABORT (see Aborting a window). Its figures
+are from the recorded sign-off run of the ECO's layout and from the views that
+``make views`` writes from it (run record 2026-12-20-abort-eco), and run record
+2026-12-20-release-1.2 gives the release run on a clean checkout. Release 1.2
+has the ports, pins, outline, supply pins and clock tree of release 1.1, and
+the same power on the workload (47.95 mW). The reference register of ``clk``
+in its models changed, so the top balances to the figures under Timing models
+below.
 
 Outline
 -------
@@ -24,7 +26,7 @@ Figure                         Value
 Die                            216.216 x 154.440 um (33,392 um2), origin at
                                the lower left corner
 Core                           211.896 x 150.120 um, 2.16 um inside the die
-Cells, utilization             62,509 placed cells, 49.8% of the core
+Cells, utilization             62,575 placed cells, 49.8% of the core
 Macros inside                  eight ``fakeram_256x64`` along the north and
                                south edges, two ``fakeram7_256x32`` at the
                                east edge
@@ -183,17 +185,53 @@ Chain   Clock        Flops   ``scan_out`` against
                              ``scan_in``
 ======  ===========  ======  ============================
 0, 1    ``clk``      1,466   as shifted in
-2 to 6  ``clk``      1,465   inverted
+2, 3    ``clk``      1,465   inverted
+4 to 6  ``clk``      1,466   as shifted in
 7       ``fab_clk``  394     as shifted in
 ======  ===========  ======  ============================
+
+Release 1.2's three new registers lengthened chains 4, 5 and 6 by a flop each
+(in release 1.1 they held 1,465 flops and inverted).
+
+Aborting a window
+-----------------
+
+Release 1.2 adds the command ABORT (type 0x05, no body), answered by an ACK
+report (type 0x84, one body word). The interface specification, section
+Abort, gives every case. Firmware sends it when the samples of a running
+capture can no longer be joined, such as when the front end is retuned at the
+end of a measurement gap:
+
+* Send ABORT alone. A command queued ahead of it waits for the window to end,
+  and a capture whose stream has stopped never ends, so firmware that may
+  abort a window sends nothing else while the window runs.
+* Wait for the ACK. Bit [0] says the capture was cut and no RESULT came; bit
+  [1] says the window was cut after the RESULT of a pass that found a cell;
+  with neither set, the window had ended by itself (or none ran) and was
+  counted. The ACK carries the configured pass count and the
+  windows-completed count, as a STATUS packet would.
+* The configuration stands, so the next START needs no CONFIG. Once the ACK
+  has arrived, the front end may withdraw a sample that it still offers, which
+  would otherwise be taken as sample 0 of the next window.
+* An ACK that is followed by the link's STATUS with bit [2] was cut by a
+  main-domain reset and padded, and is ignored. After a fabric reset the cut
+  flags of the next ACK may include a cut whose ACK the reset discarded.
+
+Releases 1.0 and 1.1 reject type 0x05 as a bad command, with a STATUS packet
+that has bit [0] set, so firmware can tell the releases apart by sending an
+ABORT while idle.
 
 Views
 -----
 
-``make views`` writes the views from the routed database into
-``build/ncs/views`` and checks them against the ports of the RTL top. The check
-report and the constraints that the models were written from are in
-``build/ncs/views_work``.
+``make views`` writes the views from the ECO's routed database into
+``build/eco1/views`` and checks them against the ports of the RTL top. The
+check report and the constraints that the models were written from are in
+``build/eco1/views_work``. The ECO of release 1.2 changed no port, pin, outline
+or supply pin, so the abstract (``ncs.lef``) and the pin file are equal to
+release 1.1's byte for byte. The timing models, the netlist, the SPEF and the
+GDS changed with the new cells, and the standalone constraints name another
+reference register for ``clk`` (see Timing models).
 
 ====================================  ====================================================
 File                                  Contents
@@ -246,21 +284,24 @@ top's registers, with the early and late arrival at the block's reference
 register as its latency. These are the figures that the top balances its tree
 to, measured with the board's buffer on the clock port. They are lower than the
 insertion in the table under Clocks, which is taken to the latest sink. The
-figures in this section come from ``make views-model`` on the layout of
-release 1.1 (run record 2026-12-20-clock-gates). Against release 1.0 the
-mean arrival of ``clk`` moved by +3.7 ps at SS and +2.4 ps at FF, and that of
-``fab_clk`` by -20.1 and -14.8 ps.
+figures in this section come from ``make views`` on the ECO's layout of
+release 1.2. The three new registers moved the mean of ``clk``'s arrivals
+enough that the views now count ``clk``'s budgets from
+``u_subtract.result[51]`` in place of a correlator lane's register. Its mean
+arrival is that of release 1.1 at SS (229.7 ps) and 4.4 ps later at FF, so a
+top balanced to release 1.1 must move its FF target by that much. ``fab_clk``
+did not change.
 
 ===========  ==============================  ==============================
 Clock        SS early, late (mean)           FF early, late (mean)
 ===========  ==============================  ==============================
-``clk``      209.1, 250.3 ps (229.7 ps)      126.3, 148.3 ps (137.3 ps)
+``clk``      211.2, 248.3 ps (229.7 ps)      131.2, 152.3 ps (141.7 ps)
 ``fab_clk``  76.5, 93.5 ps (85.0 ps)         44.9, 53.4 ps (49.2 ps)
 ===========  ==============================  ==============================
 
 The inputs agreed within 2.0 ps. The largest differences are at ``cmd_valid``
 (setup, 1.9 ps lower in the model at SS) and ``scan_in[3]`` (setup 2.0 ps
-lower and hold 1.7 ps higher at FF), so the model is optimistic in hold there
+lower and hold 1.6 ps higher at FF), so the model is optimistic in hold there
 by up to 1.7 ps. We take this to come from the model's tables, which are
 written with an ideal ramp at each port, while the block's port drives its
 routed net through the board's buffer, so that the edges drift apart along a

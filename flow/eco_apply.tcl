@@ -7,6 +7,7 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_REPORT_SDC) $out/logs/eco_apply_sdc.log
 use_wire_rc
+set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH_TCL)
@@ -258,7 +259,7 @@ foreach line $report_lines {
   if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(yes|no)(\s+.*)$} $line -> index gap1 clock gap2 length gap3 inverts rest]} {
     set length [llength [dict get $chain_flops $index]]
     set inverts [expr {$length % 2 ? "yes" : "no"}]
-    set line [format "%-6d %-8s %7d %-8s%s" $index $clock $length $inverts $rest]
+    set line [format "%-6d %-8s %7d %-8s  %s" $index $clock $length $inverts [string trim $rest]]
   }
   puts $handle $line
 }

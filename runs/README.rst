@@ -23,6 +23,7 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-release-1.0      release     +61.8      0        +8.1      0         0      9,449 / 6,320
 2026-12-20-clock-gates      sign-off    +63.6      0        +7.5      0         0      9,445 / 6,320
 2026-12-20-release-1.1      release     +63.6      0        +7.5      0         0      9,445 / 6,320
+2026-12-20-abort-eco        ECO         +51.8      0        +7.5      0         0      9,451 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:
@@ -30,6 +31,8 @@ Records without a layout stage:
 * 2026-12-19-bench-mutants: the first bench and mutation runs.
 * 2026-12-20-mutants: better tests for the surviving mutants, and the unit
   benches in make.
+* 2026-12-20-clock-to-output: the earliest clock-to-output of the timing
+  models, traced stage by stage in release 1.0 and release 1.1.
 * 2026-12-20-power-breakdown: where the 70.4 mW of release 1.0 go, the
   macros' and register groups' duties on the workload, and what clock gates
   can remove.
