@@ -9,13 +9,13 @@ balanced to the block's clock arrival at the registers that the port budgets
 count from (see Timing models). The behaviour at the ports is given in the
 interface specification. This page describes release 1.2, an ECO on release
 1.1's layout that adds the command ABORT (see Aborting a window). Its figures
-are from the recorded sign-off run of the ECO's layout and from the views that
-``make views`` writes from it (run record 2026-12-20-abort-eco), and run record
-2026-12-20-release-1.2 gives the release run on a clean checkout. Release 1.2
+are from the recorded sign-off run of the ECO's layout (run record
+2026-12-20-abort-eco) and from the release run on a clean checkout and the
+views that ``make views`` wrote there (run record 2026-12-20-release-1.2). Release 1.2
 has the ports, pins, outline, supply pins and clock tree of release 1.1, and
-the same power on the workload (47.95 mW). The reference register of ``clk``
-in its models changed, so the top balances to the figures under Timing models
-below.
+the same power on the workload (47.95 mW). The reference registers of its models
+changed, with the mean clock arrivals within 0.5 ps of release 1.1's (see
+Timing models).
 
 Outline
 -------
@@ -231,7 +231,7 @@ check report and the constraints that the models were written from are in
 or supply pin, so the abstract (``ncs.lef``) and the pin file are equal to
 release 1.1's byte for byte. The timing models, the netlist, the SPEF and the
 GDS changed with the new cells, and the standalone constraints name another
-reference register for ``clk`` (see Timing models).
+reference register for each clock (see Timing models).
 
 ====================================  ====================================================
 File                                  Contents
@@ -285,24 +285,26 @@ register as its latency. These are the figures that the top balances its tree
 to, measured with the board's buffer on the clock port. They are lower than the
 insertion in the table under Clocks, which is taken to the latest sink. The
 figures in this section come from ``make views`` on the ECO's layout of
-release 1.2. The three new registers moved the mean of ``clk``'s arrivals
-enough that the views now count ``clk``'s budgets from
-``u_subtract.result[51]`` in place of a correlator lane's register. Its mean
-arrival is that of release 1.1 at SS (229.7 ps) and 4.4 ps later at FF, so a
-top balanced to release 1.1 must move its FF target by that much. ``fab_clk``
-did not change.
+release 1.2, on the clean checkout of run record 2026-12-20-release-1.2. The
+views pick as reference the register whose arrival lies nearest the mean, and
+the ECO's new sinks moved the means by a fraction of a picosecond, so both
+clocks have another reference register than in release 1.1:
+``u_corr.g_sector[2].row_sum[51]`` for ``clk`` and
+``u_link.u_rpt_fifo.rd_data[6]`` for ``fab_clk``. The mean arrivals moved by
++0.1 ps at SS and +0.5 ps at FF for ``clk``, and by 0.0 and +0.1 ps for
+``fab_clk``, which a top balanced to release 1.1 can take as they are.
 
 ===========  ==============================  ==============================
 Clock        SS early, late (mean)           FF early, late (mean)
 ===========  ==============================  ==============================
-``clk``      211.2, 248.3 ps (229.7 ps)      131.2, 152.3 ps (141.7 ps)
-``fab_clk``  76.5, 93.5 ps (85.0 ps)         44.9, 53.4 ps (49.2 ps)
+``clk``      208.8, 250.8 ps (229.8 ps)      126.6, 149.0 ps (137.8 ps)
+``fab_clk``  76.5, 93.5 ps (85.0 ps)         45.0, 53.5 ps (49.3 ps)
 ===========  ==============================  ==============================
 
 The inputs agreed within 2.0 ps. The largest differences are at ``cmd_valid``
-(setup, 1.9 ps lower in the model at SS) and ``scan_in[3]`` (setup 2.0 ps
-lower and hold 1.6 ps higher at FF), so the model is optimistic in hold there
-by up to 1.7 ps. We take this to come from the model's tables, which are
+(setup, 1.8 ps lower in the model at SS) and ``scan_in[3]`` (setup 2.0 ps
+lower and hold 1.6 ps higher at FF, and hold 1.6 ps higher at SS), so the
+model is optimistic in hold there by up to 1.6 ps. We take this to come from the model's tables, which are
 written with an ideal ramp at each port, while the block's port drives its
 routed net through the board's buffer, so that the edges drift apart along a
 path with slow edges. In release 1.0 the largest was 2.6 ps, at

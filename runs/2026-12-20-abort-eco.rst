@@ -13,6 +13,13 @@ legalizes the new cells with every start cell locked, routes the touched nets
 incrementally, and then the flow's own post-route ECO stage and finish stage
 run on the result.
 
+.. image:: ncs_eco1_area.png
+
+The 63 patch cells (highlighted) in the rows among the sequencer's cells,
+18 by 15 um from (80, 109) um, drawn without wires from the release build's
+DEF by ``scripts/picture`` with an area and a cell pattern. The three new
+flops stand beside them.
+
 Getting there took four layouts, each a minute or two:
 
 ==========================================  =========  ===================================================

@@ -24,6 +24,7 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-clock-gates      sign-off    +63.6      0        +7.5      0         0      9,445 / 6,320
 2026-12-20-release-1.1      release     +63.6      0        +7.5      0         0      9,445 / 6,320
 2026-12-20-abort-eco        ECO         +51.8      0        +7.5      0         0      9,451 / 6,320
+2026-12-20-release-1.2      release     +51.9      0        +7.5      0         0      9,451 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:

@@ -35,7 +35,12 @@ met (pass cycles, die area, at most 56 mW, and the ECO's size bounds). The
 figures below come from that run (run record 2026-12-20-abort-eco). In that
 build the ECO's timing step also used one cell that the flow bars; the
 release's build honours the list, and its figures are in run record
-2026-12-20-release-1.2. Release 1.1 is commit 739d1b7 (tag v1.1) and
+2026-12-20-release-1.2. Release 1.2 is commit 864dfd4 (tag v1.2). Its clean
+checkout gave SIGNOFF PASS for both configurations with `make signoff`, lock
+and record included, its views passed their checks with `make views`, and
+`signoff run --release` passed on that build (run record
+2026-12-20-release-1.2). Later commits hold that record and the views'
+figures in the integration notes. Release 1.1 is commit 739d1b7 (tag v1.1) and
 release 1.0 commit 9cf01dc (tag v1.0), and both stay buildable from their
 tags. `make signoff` signs off both release 1.1's layout (`signoff/ncs.toml`)
 and the ECO on it (`signoff/ncs_eco1.toml`). `signoff/pending` is empty.
