@@ -384,7 +384,11 @@ patched sign-off bench adds the runs ``test=abort`` and ``test=abort_resets``.
      - No RTL change, since every report packet is padded so. The interface
        says that the link STATUS with bit [2] follows, and that firmware
        ignores such an ACK.
-     - ``test=abort_resets`` (ACK held by ``rpt_ready`` low, then ``rst_n``)
+     - ``test=abort_resets`` (a main reset with the ACK in the report FIFO
+       behind a held RESULT: the RESULT is padded and the ACK lost). An ACK
+       whose own header is offered when ``rst_n`` falls was not run; it
+       rests on the link's padding of any report packet, which
+       ``test=main_reset`` covers for RESULT packets
    * - DR-35
      - The first bound on ``smp_ready`` (six cycles of ``clk`` after the
        ``fab_clk`` edge that takes the header) held only as a count of
