@@ -18,6 +18,7 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 include $(wildcard tools/*.mk)
 include flow/flow.mk
 include eco/eco.mk
+include eco/release13.mk
 
 .PHONY: ci synth equiv early
 

@@ -605,3 +605,157 @@ added, which is the 66 above and one repair buffer for each of the 17 D pins
 that the patch drives, and at most 170 nets rerouted, which is the 134 that
 the new cells touch, two for each such buffer, and a few neighbours whose
 wires the router lays again.
+
+Spare cells
+-----------
+
+Release 1.2 went to masks with the modem, so from release 1.3 on a logic fix
+must be made in metal alone. The tape-out database therefore carries spare
+cells, added by ``flow/spare_insert.tcl`` to release 1.2's routed database
+after its DEF has been compared with the checksum of the release build. The
+stage takes the fill out, places the spares with every start cell locked,
+ties their inputs, routes the tie and clock nets that they join, and the
+flow's finish stage puts the fill back.
+
+Where fixes land
+~~~~~~~~~~~~~~~~
+
+Fixes are expected in the control logic, not in the datapaths, whose function
+the model and the bench pin down sample by sample. We count as control points
+829 registers and cells:
+
+* every register of the sequencer, the capture and the link, except the FIFO
+  words, and the reset stretchers;
+* the registers of the peak search and the secondary search that are at most
+  16 bits wide (their decisions, counters and flags, not their metrics);
+* every clock gate, since a fix may change an enable.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+Release 1.2's ABORT patch is the one fix of this size that we have, and it sets
+the mix. Its 63 gates were 21 inverters, 9 AND4, 9 AND2, 6 AO32, 4 AND5, 2 each
+of NOR2, AO21 and AND3, and one each of XOR2, OR5, OR4, OR3, OA21, OA211, NAND2
+and AO221. Fourteen of its outputs were and-or gates in front of a register's
+D pin, and the revision field of release 1.3 has the same shape. So a spare
+set leans on inverters, AND gates and and-or gates. Wider gates are composed
+of narrower ones, AO22 with an inverter stands in for a multiplexer, XOR and
+XNOR serve counters and compares, and buffers drive a long leg. The flops are
+the block's scan flop (SDFHx1), and the ties its tie cells. Gates are SLVT,
+because a metal change cannot swap a flavour later, and a fix rides on paths
+that were closed without it.
+
+========================  ==============================================  ==========
+Set                       Gates                                           Flops
+========================  ==============================================  ==========
+Base (every cluster)      2 INV, BUF, NAND2, NOR2, AND2, OR2, 3 AO21,     one on each
+                          AO22, OA21, AOI21, XOR2, XNOR2 (15)             clock that
+                                                                          the cluster
+                                                                          reaches
+Reserve (two)             8 INV, 2 BUF, 3 NAND2, 3 NOR2, 4 AND2, 2 OR2,   2
+                          2 AND3, OR3, 2 AND4, 4 AO21, OA21, AOI21,
+                          2 AO22, AO32, XOR2, XNOR2 (38)
+========================  ==============================================  ==========
+
+The two reserve sets go to the clusters nearest ``u_seq.state[0]`` and
+``u_link.rpt_valid``. With the base sets of those clusters they hold 106 gates
+and six flops within reach of the sequencer and the link (three on ``clk``
+beside the sequencer and three on ``fab_clk`` beside the link), against
+release 1.2's 63 gates and three flops.
+
+Reach
+~~~~~
+
+A fix in front of a D pin puts one and-or gate and two wire legs, from the old
+next-state net to the spare and back to the register, on the register's path.
+At the slow corner the gate takes about 27 ps and each micron between the
+register and the spare about 1 ps, for both legs together. We measured this on
+a first trial with clusters 30 um apart, where the revision field's bit 7 lost
+87 ps for an AO21 30 um away. With every control point within 15 um of a
+cluster's centre, such a fix costs at most about 57 ps. On release 1.2's
+database 804 of the 810 control registers have at least 97 ps of setup slack in
+the flow's timing, so a fix in front of any of them keeps the flow's margin of
+40 ps. The six others are ``u_seq.rpt_word[1]``, ``[24]``, ``[25]`` and
+``[26]``, which release 1.2's ECO already loads, ``u_sss.cand_nid1[8]`` and
+``u_sss.sss_low_gain``; a fix there needs a faster structure, not a nearer
+spare.
+
+The stage places cluster centres by a greedy cover. Candidates lie on a 4 um
+grid where at least 35% of an 8.6 um square is free of cells, macros and halos,
+and each new centre reaches the most control points that no centre reaches
+yet. On release 1.2's database this gives 18 clusters; after legalization
+every control point lies within 12.2 um of a spare gate.
+
+Flops, ties and scan
+~~~~~~~~~~~~~~~~~~~~
+
+A spare flop sits on a clock leaf from the start, because a metal change cannot
+add a sink to the tree, and the metal ECO's sign-off keeps the tree. Each
+takes the leaf of its clock's register nearest to the cluster and a place
+beside that register, so the leaf grows by a few microns; the reserve sets'
+flops take free-running leaves. The flops stay out of the scan chains, with D,
+SI and SE tied low, so they hold 0 in every mode and no chain or scan path
+changes in the tape-out database. A fix that uses a spare flop joins it to the
+nearest chain in metal, by moving one chain flop's SI to the spare's QN. The
+floorplan and scan check counts them apart: the chains must be balanced on the
+other flops as before, and every spare flop must be out of the chains with
+those three pins on a tie-low net. The scan shift check traces the chains as
+stitched, so it does not see the spares, and the reset check sees them at 0
+after the first clock.
+
+Each cluster has two tie-high cells, which drive input B of its first XOR2 and
+XNOR2, so that those serve as a spare inverter and buffer. Every other spare
+input but the clock is tied low, at most 16 pins to a tie cell, and each tie
+net stays inside its cluster. The tie cells have no load limit in their
+Liberty view, so the bound keeps each tie net short and its pins easy to free.
+A fix that needs a constant moves a pin onto one of these nets in metal.
+Outputs are left open.
+
+Cost
+~~~~
+
+The 470 spare cells (346 gates, 24 flops, 36 tie-highs and 64 tie-lows) take
+46.3 um2 of the core, which is 49.9% full of cells
+with fill removed, so no start cell moves. They leak 2.6 uW at the typical
+corner and 16 uW at the slow one by their Liberty views, against 47.95 mW for
+the block. The flops' clock pins load 20 leaves; insertion and skew stay at
+246.0 ps and 23.3 ps at the slow corner, and the flow's setup slack went from
+40.4 to 40.7 ps. The sign-off's power and drop figures of the tape-out database
+are in its run record.
+
+Metal ECO for release 1.3
+-------------------------
+
+Release 1.3 adds the revision field, bits [9:6] of the sequencer's STATUS body
+(interface, section Report packets), as a metal-only change on the tape-out
+database, made by ``flow/metal_eco.tcl``. The RTL patch sets ``REVISION`` to 3
+in the STATUS body, which the netlist builds as four and-or gates in front of
+``u_seq.rpt_word[9:6]``:
+
+    rpt_word[b].D = old next state | (status_body & revision[b])
+
+where ``status_body`` is high in the cycle that writes a STATUS body word:
+state ``S_PUSH``, not a RESULT, kind not ``K_ABORT``, words written in that
+cycle (``rpt_push``'s next state), and a word index other than zero.
+
+The select is built from decodes that release 1.2's ECO already makes, and not
+from the state registers. Release 1.2's worst path starts at ``u_seq.state[3]``,
+whose QN drives 12 loads with 113 ps of slew, so another load there would
+cost that path several picoseconds. The patch's push-state decode
+(``eco1__050_``), ABORT test (``eco1__076_``) and zero index (``eco1__079_``)
+carry more slack, and the start database is fixed by its checksum, so their
+names are too. The select takes an AND4, an inverter and an AND2. Each field bit
+takes an AO21 whose input A2 is the bit's own tie connection: for a bit at 1
+the pin moves to the nearest tie-high net, and a bit at 0 keeps the tie-low
+that the spare insertion gave it. A later revision moves those pins between tie
+nets in metal.
+
+The stage chooses spares by query: of the free spares of each cell type, the one
+nearest to the cells that it joins, with the field bits in order of their
+setup slack, so the tightest bit takes the nearest AO21. It moves the inputs
+from the tie nets to the logic nets, connects the outputs, and routes the
+touched nets incrementally. No cell is added, moved, resized or removed, and
+the fill stays; the stage stops if any cell differs from the start. The
+spares taken and the slack at each changed register are in
+``route/reports/metal_eco.rpt`` of the build, and the figures of the recorded
+run in its run record.

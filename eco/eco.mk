@@ -135,8 +135,8 @@ eco-signoff: eco-final
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi
 
 # Hand-off views of release 1.2, from the ECO's layout
-.PHONY: views
-views: eco-final
+.PHONY: views-1.2
+views-1.2: eco-final
 	@$(ECO_FLOW) views-all VIEWS_AFTER= VIEWS_AFTER_GDS=
 
 # Unit bench of the sequencer's and capture's ABORT changes. It compares the

@@ -25,6 +25,10 @@ PAIR_CHANNEL_UM = (5.0, 0.1)
 SET_ORIENTATIONS = {0: (["S", "FS", "S", "FS"], "R180 MX R180 MX"),
                     1: (["FN", "N", "FN", "N"], "MY R0 MY R0")}
 SCAN_CHAINS = {"clk": 7, "fab_clk": 1}
+# Spare flops of the tape-out database stay out of the chains, with their
+# data, scan data and scan enable tied low, until a metal change uses one.
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("D", "SI", "SE")
 SIGNAL_TOP = "M7"
 SUPPLY_ONLY = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
@@ -602,8 +606,20 @@ def check_chains(check, design, settings, chains_report):
         traced.append({"clock": clock, "members": members, "inverts": inversions % 2 == 1,
                        "ending": ending, "fault": fault, "clocks": clocks})
 
-    unchained = len(scan_flops - seen)
-    check.figure("scan flops outside the chains", unchained, unchained == 0, "0")
+    spares = {name for name in scan_flops if plain(name).startswith(SPARE_PREFIX)}
+    unchained = len(scan_flops - seen - spares)
+    check.figure("scan flops outside the chains, spare flops aside", unchained, unchained == 0, "0")
+    if spares:
+        loose = []
+        for name in sorted(spares):
+            for pin in SPARE_TIED_PINS:
+                net = design.pin_net.get((name, pin))
+                source = design.driver(net) if net is not None else None
+                if name in seen or source is None or source[0] == "PIN" \
+                        or not design.components[source[0]]["master"].startswith("TIELO"):
+                    loose.append(f"{plain(name)}/{pin}")
+        check.figure("spare flops out of the chains, tied low", f"{len(spares) - len(set(p.split('/')[0] for p in loose))} of {len(spares)}",
+                     not loose, f"all, on {', '.join(SPARE_TIED_PINS)}" + (f"; not: {', '.join(loose[:5])}" if loose else ""))
     enable = design.pin_net.get(("PIN", "scan_en"))
     reached_enable = 0
     frontier, visited = [enable], set()
@@ -619,8 +635,8 @@ def check_chains(check, design, settings, chains_report):
                 reached_enable += 1
             elif design.kind(inst) == "logic" and len(design.inputs(inst)) == 1 and design.output(inst):
                 frontier.append(design.pin_net[(inst, design.output(inst))])
-    check.figure("scan enables driven from scan_en", f"{reached_enable} of {len(scan_flops)}",
-                 reached_enable == len(scan_flops), "all")
+    check.figure("scan enables driven from scan_en, spare flops aside", f"{reached_enable} of {len(scan_flops - spares)}",
+                 reached_enable == len(scan_flops - spares), "all")
 
     recorded = read_chains_report(chains_report)
     by_clock = collections.defaultdict(list)

@@ -1,0 +1,581 @@
+# Spare cells in release 1.2's routed database, for metal-only changes
+source [file join [file dirname [info script]] corners.tcl]
+
+set reports $out/route/reports
+file mkdir $reports $out/place
+read_db $::env(SPARE_START)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_REPORT_SDC) $out/logs/spare_sdc.log
+use_wire_rc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Plan
+# Every control point lies within spare_reach (Manhattan) of a cluster's
+# centre. Gates are SLVT, since a metal change cannot swap a flavour later;
+# flops are the block's scan flop and ties its tie cells.
+set spare_reach 15.0
+set centre_step 4.0
+set free_window 4.32
+set free_share_min 0.35
+set tie_fanout 16
+set gate_suffix _ASAP7_75t_SL
+set spare_base {
+  INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO21x1 3 AO22x1 1 OA21x2 1 AOI21x1 1
+  XOR2x1 1 XNOR2x1 1
+}
+set spare_reserve {
+  INVx1 8 BUFx2 2 NAND2x1 3 NOR2x1 3 AND2x2 4 OR2x2 2 AND3x1 2 OR3x1 1 AND4x1 2 AO21x1 4
+  OA21x2 1 AOI21x1 1 AO22x1 2 AO32x1 1 XOR2x1 1 XNOR2x1 1
+}
+set reserve_flops 2
+set tie_high_cell TIEHIx1_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set reserve_anchors {u_seq.state[0] u_link.rpt_valid}
+set control_units {u_seq u_capture u_link main_stretch}
+set decision_units {u_peak u_sss}
+set decision_width 16
+
+# Fill comes back in the finish stage
+remove_fillers
+global_route -start_incremental
+
+# Registers by their RTL names
+set registers {}
+set vectors {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*?)\$_} [string map {\\ {}} [$inst getName]] -> register]} {
+    dict set registers $register $inst
+    regsub -all {\[\d+\]} $register {[]} vector
+    dict incr vectors $vector
+  }
+}
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "no register $name in $::env(SPARE_START)"
+  }
+  dict get $registers $name
+}
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Control points
+# Registers of the sequencer, capture and link (FIFO words aside) and the
+# reset stretchers, the peak search's and secondary search's registers of at
+# most 16 bits (their decisions, counters and flags, not metrics), and every
+# clock gate, whose enable a fix may change.
+set control {}
+dict for {register inst} $registers {
+  regsub -all {\[\d+\]} $register {[]} vector
+  set unit [lindex [split $register .] 0]
+  regsub {\[.*} $unit {} unit
+  if {$unit in $control_units && ![string match *.store* $register]} {
+    lappend control [list $register $inst]
+  } elseif {$unit in $decision_units && [dict get $vectors $vector] <= $decision_width \
+      && [regexp -all {\[\]} $vector] <= 1} {
+    lappend control [list $register $inst]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend control [list [$inst getName] $inst]
+  }
+}
+set points {}
+foreach item $control {
+  lassign [centre [lindex $item 1]] x y
+  lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex $item 0]]
+}
+puts "flow: [llength $points] control points"
+
+# Free sites
+# Cell area in bins of 1.08 um, with macros and their halos full, so that a
+# cluster's centre lies where its cells find room.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set bin 1.08
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $bin))}]
+set rows [expr {int(ceil(($core_y1 - $core_y0) / $bin))}]
+array set used {}
+proc add_area {x0 y0 x1 y1} {
+  global bin core_x0 core_y0 used columns rows
+  set c0 [expr {max(0, int(floor(($x0 - $core_x0) / $bin)))}]
+  set c1 [expr {min($columns - 1, int(floor(($x1 - $core_x0 - 1e-6) / $bin)))}]
+  set r0 [expr {max(0, int(floor(($y0 - $core_y0) / $bin)))}]
+  set r1 [expr {min($rows - 1, int(floor(($y1 - $core_y0 - 1e-6) / $bin)))}]
+  for {set c $c0} {$c <= $c1} {incr c} {
+    set bx0 [expr {$core_x0 + $c * $bin}]
+    set overlap_x [expr {min($x1, $bx0 + $bin) - max($x0, $bx0)}]
+    for {set r $r0} {$r <= $r1} {incr r} {
+      set by0 [expr {$core_y0 + $r * $bin}]
+      set overlap_y [expr {min($y1, $by0 + $bin) - max($y0, $by0)}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set key $c,$r
+        if {![info exists used($key)]} {
+          set used($key) 0.0
+        }
+        set used($key) [expr {$used($key) + $overlap_x * $overlap_y}]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    add_area [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
+  } else {
+    add_area $x0 $y0 $x1 $y1
+  }
+}
+proc free_share {x y} {
+  global free_window bin core_x0 core_y0 core_x1 core_y1 used
+  set total 0.0
+  set taken 0.0
+  for {set bx [expr {$x - $free_window}]} {$bx < $x + $free_window - 1e-6} {set bx [expr {$bx + $bin}]} {
+    for {set by [expr {$y - $free_window}]} {$by < $y + $free_window - 1e-6} {set by [expr {$by + $bin}]} {
+      set total [expr {$total + $bin * $bin}]
+      if {$bx < $core_x0 || $by < $core_y0 || $bx >= $core_x1 || $by >= $core_y1} {
+        set taken [expr {$taken + $bin * $bin}]
+        continue
+      }
+      set key [expr {int(floor(($bx - $core_x0) / $bin + 1e-6))}],[expr {int(floor(($by - $core_y0) / $bin + 1e-6))}]
+      if {[info exists used($key)]} {
+        set taken [expr {$taken + min($used($key), $bin * $bin)}]
+      }
+    }
+  }
+  expr {1.0 - $taken / $total}
+}
+
+# Cluster centres
+# Greedy cover: each new centre, on a grid of candidates with enough free
+# sites around them, reaches the most control points that no centre reaches
+# yet.
+set candidates {}
+for {set x [expr {$core_x0 + $centre_step}]} {$x < $core_x1} {set x [expr {$x + $centre_step}]} {
+  for {set y [expr {$core_y0 + $centre_step}]} {$y < $core_y1} {set y [expr {$y + $centre_step}]} {
+    if {[free_share $x $y] >= $free_share_min} {
+      lappend candidates [list $x $y]
+    }
+  }
+}
+puts "flow: [llength $candidates] candidate centres with [expr {round(100 * $free_share_min)}]% or more free"
+set uncovered {}
+for {set i 0} {$i < [llength $points]} {incr i} {
+  lappend uncovered $i
+}
+set clusters {}
+while {[llength $uncovered]} {
+  set best {}
+  set best_count 0
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set reached {}
+    foreach i $uncovered {
+      lassign [lindex $points $i] px py
+      if {abs($px - $cx) + abs($py - $cy) <= $spare_reach} {
+        lappend reached $i
+      }
+    }
+    if {[llength $reached] > $best_count} {
+      set best [list $cx $cy $reached]
+      set best_count [llength $reached]
+    }
+  }
+  if {$best_count == 0} {
+    set names {}
+    foreach i $uncovered {
+      lappend names [lindex $points $i 2]
+    }
+    error "no candidate centre within $spare_reach um of [join $names {, }]"
+  }
+  lassign $best cx cy reached
+  lappend clusters [list $cx $cy $reached]
+  set uncovered [lmap i $uncovered {if {$i in $reached} continue; set i}]
+}
+puts "flow: [llength $clusters] clusters"
+
+# Clock of each register, by its chain
+set handle [open $::env(SPARE_CHAINS).order]
+set order_lines [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $::env(SPARE_CHAINS).rpt]
+set report_lines [split [string trimright [read $handle]] \n]
+close $handle
+set chain_clocks {}
+foreach line $report_lines {
+  if {[regexp {^(\d+)\s+(\S+)\s+\d+\s+(yes|no)\s} $line -> index clock]} {
+    dict set chain_clocks $index $clock
+  }
+}
+set chain_flops {}
+set flop_clock {}
+foreach line $order_lines {
+  lassign [split $line " "] index name
+  dict lappend chain_flops $index $name
+  dict set flop_clock $name [dict get $chain_clocks $index]
+}
+set plain_insts {}
+foreach inst [$block getInsts] {
+  dict set plain_insts [string map {\\ {}} [$inst getName]] $inst
+}
+
+# A leaf is gated when a clock gate stands between it and the port
+proc gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
+  }
+  error "clock tree deeper than 32 above [$net getName]"
+}
+
+# Contents
+# Each cluster has the base set; the clusters nearest the sequencer's state
+# register and the link's report flag each take a reserve set as well.
+set reserve_count {}
+set reserve_anchor {}
+for {set i 0} {$i < [llength $clusters]} {incr i} {
+  dict set reserve_anchor $i {}
+}
+foreach anchor $reserve_anchors {
+  lassign [centre [register $anchor]] ax ay
+  set ax [expr {double($ax) / $dbu}]
+  set ay [expr {double($ay) / $dbu}]
+  set nearest -1
+  set nearest_distance {}
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster cx cy
+    set distance [expr {abs($ax - $cx) + abs($ay - $cy)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  dict incr reserve_count $nearest
+  dict lappend reserve_anchor $nearest $anchor
+}
+
+set scan_master [[ord::get_db] findMaster $scan_cell]
+set added {}
+set ties {}
+set spare_flops {}
+set cluster_lines {}
+set index 0
+foreach cluster $clusters {
+  lassign $cluster cx cy reached
+  set tag [format c%02d $index]
+  set reserves [expr {[dict exists $reserve_count $index] ? [dict get $reserve_count $index] : 0}]
+  set contents $spare_base
+  for {set r 0} {$r < $reserves} {incr r} {
+    lappend contents {*}$spare_reserve
+  }
+  set gates {}
+  foreach {function count} $contents {
+    for {set n 0} {$n < $count} {incr n} {
+      lappend gates $function
+    }
+  }
+  set members {}
+  set serial {}
+  foreach function $gates {
+    set master [[ord::get_db] findMaster $function$gate_suffix]
+    if {$master eq "NULL"} {
+      error "no cell $function$gate_suffix"
+    }
+    dict incr serial $function
+    set inst [odb::dbInst_create $block $master "spare_${tag}_[string tolower $function]_[dict get $serial $function]"]
+    lappend members $inst
+  }
+
+  # Flops: one on each clock that the cluster's control registers use (clk
+  # where it reaches clock gates alone), and two more with each reserve set
+  # on its anchor register's clock
+  set flop_clocks {}
+  foreach i $reached {
+    set name [lindex $points $i 2]
+    if {[dict exists $registers $name]} {
+      set flop_name [string map {\\ {}} [[dict get $registers $name] getName]]
+      if {[dict exists $flop_clock $flop_name] && [dict get $flop_clock $flop_name] ni $flop_clocks} {
+        lappend flop_clocks [dict get $flop_clock $flop_name]
+      }
+    }
+  }
+  if {![llength $flop_clocks]} {
+    set flop_clocks clk
+  }
+  set flop_clocks [lsort $flop_clocks]
+  foreach anchor [dict get $reserve_anchor $index] {
+    set clock [dict get $flop_clock [string map {\\ {}} [[register $anchor] getName]]]
+    for {set r 0} {$r < $reserve_flops} {incr r} {
+      lappend flop_clocks $clock
+    }
+  }
+  set n 0
+  foreach clock $flop_clocks {
+    incr n
+    set flop [odb::dbInst_create $block $scan_master "spare_${tag}_flop_$n"]
+    lappend members $flop
+    lappend spare_flops [list $flop $clock $cx $cy [expr {$n > [llength $flop_clocks] - $reserves * $reserve_flops}]]
+  }
+  set flop_list $flop_clocks
+
+  # Ties
+  # Two tie-highs take input B of the cluster's first XOR2 and XNOR2, which
+  # then serve as an inverter and a buffer; every other input but the clock
+  # is tied low. A fix that needs a constant takes a pin onto one of these
+  # nets in metal.
+  set high_pins {}
+  foreach function {xor2x1 xnor2x1} {
+    set gate [$block findInst "spare_${tag}_${function}_1"]
+    if {$gate eq "NULL"} {
+      error "cluster $tag has no $function"
+    }
+    lappend high_pins [$gate findITerm B]
+  }
+  set inputs {}
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && $iterm ni $high_pins} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  set tie_count [expr {int(ceil([llength $inputs] / double($tie_fanout)))}]
+  for {set t 0} {$t < $tie_count} {incr t} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_low_cell] "spare_${tag}_tielo_[expr {$t + 1}]"]
+    set net [odb::dbNet_create $block "spare_${tag}_lo_[expr {$t + 1}]"]
+    [$tie findITerm L] connect $net
+    foreach iterm [lrange $inputs [expr {$t * $tie_fanout}] [expr {($t + 1) * $tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    lappend members $tie
+    lappend ties $net
+  }
+  set t 0
+  foreach iterm $high_pins {
+    incr t
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_high_cell] "spare_${tag}_tiehi_$t"]
+    set net [odb::dbNet_create $block "spare_${tag}_hi_$t"]
+    [$tie findITerm H] connect $net
+    $iterm connect $net
+    lappend members $tie
+    lappend ties $net
+  }
+
+  # Cells start on a small grid around the centre
+  set columns_here 8
+  set k 0
+  foreach inst $members {
+    set x [expr {$cx + (($k % $columns_here) - $columns_here / 2) * 0.864}]
+    set y [expr {$cy + (($k / $columns_here) - [llength $members] / (2 * $columns_here)) * 0.27}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr k
+  }
+  lappend added {*}$members
+  lappend cluster_lines [list $tag $cx $cy [llength $reached] $reserves [llength $gates] [llength $flop_list] $tie_count]
+  incr index
+}
+
+# Spare flops on the clock
+# Each is clocked from the start, since the tree cannot change in metal: it
+# takes the leaf of its clock's flop nearest to the cluster and a place beside
+# that flop, so the leaf grows by little. A reserve set's flops take
+# free-running leaves, since the sequencer's clock has no gate. Data, scan
+# data and scan enable are tied low, so a spare holds 0 in every mode and no
+# chain changes; a fix that uses one joins it to a chain in metal.
+set gating {}
+set touched {}
+set insertions {}
+set flop_places {}
+dict for {name clock} $flop_clock {
+  if {[dict exists $plain_insts $name]} {
+    set inst [dict get $plain_insts $name]
+    lassign [centre $inst] x y
+    dict lappend flop_places $clock [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+  }
+}
+foreach item $spare_flops {
+  lassign $item flop clock cx cy reserve
+  set best {}
+  foreach place [dict get $flop_places $clock] {
+    lassign $place x y inst
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best ne "" && $distance >= [lindex $best 0]} {
+      continue
+    }
+    if {$reserve} {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {![dict exists $gating [$leaf getName]]} {
+        dict set gating [$leaf getName] [gated $leaf]
+      }
+      if {[dict get $gating [$leaf getName]]} {
+        continue
+      }
+    }
+    set best [list $distance $inst]
+  }
+  lassign $best distance neighbour
+  set leaf [pin_net $neighbour CLK]
+  [$flop findITerm CLK] connect $leaf
+  $flop setLocation {*}[$neighbour getLocation]
+  lappend touched $leaf
+  lappend insertions [format "%-18s %-8s beside %-50s (%5.1f um from the centre) leaf %s%s" \
+    [$flop getName] $clock [string map {\\ {}} [$neighbour getName]] $distance [$leaf getName] \
+    [expr {[gated $leaf] ? " (gated)" : ""}]]
+}
+lappend touched {*}$ties
+
+# Placement
+# Spares are legalized with every start cell locked.
+set new_names {}
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+file delete $reports/spare_placement.rpt
+check_placement -verbose -report_file_name $reports/spare_placement.rpt
+global_connect
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
+# Reach after legalization: each control point to the nearest spare gate
+set gate_places {}
+foreach inst $added {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    lassign [centre $inst] x y
+    lappend gate_places [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+set farthest {0 {}}
+foreach point $points {
+  lassign $point px py name
+  set nearest {}
+  foreach place $gate_places {
+    lassign $place x y
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > [lindex $farthest 0]} {
+    set farthest [list $nearest $name]
+  }
+}
+puts [format "flow: farthest control point %.1f um from a spare gate (%s)" {*}$farthest]
+
+# Routing of the tie nets and of the nets that the spare flops joined
+set rerouted {}
+foreach net $touched {
+  if {[$net getName] ni $rerouted} {
+    lappend rerouted [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+log_begin $out/logs/global_route_again.log
+global_route -end_incremental -verbose
+log_end
+puts "flow: [llength $rerouted] nets to route, overflow [route_overflow $out/logs/global_route_again.log]"
+log_begin $out/logs/spare_route.log
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+log_end
+set violations [detailed_route_num_drvs]
+puts "flow: $violations router violations"
+write_db $out/route/ncs.odb
+
+# Report
+set area 0.0
+foreach inst $added {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set report [open $reports/spare_insert.rpt w]
+puts $report "Spare cells in release 1.2's routed ncs ([file tail $::env(SPARE_START)])"
+puts $report ""
+puts $report [format "Control points: %d, reach %.1f um; farthest from a spare gate after legalization %.1f um (%s)" \
+  [llength $points] $spare_reach {*}$farthest]
+puts $report [format "Cells added: %d, %.2f um2" [llength $added] $area]
+puts $report ""
+puts $report [format "%-8s %8s %8s %8s %8s %6s %6s %5s" cluster x y points reserve gates flops ties]
+foreach line $cluster_lines {
+  puts $report [format "%-8s %8.2f %8.2f %8d %8d %6d %6d %5d" {*}$line]
+}
+puts $report ""
+puts $report "Spare flops"
+foreach line $insertions {
+  puts $report "  $line"
+}
+puts $report ""
+puts $report "Cells"
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $report [format "  %-32s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $report "Nets routed: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+  puts $report "  $name"
+}
+puts $report "Router: $violations violations"
+close $report
+puts "flow: [llength $added] spare cells in [llength $clusters] clusters, [llength $spare_flops] flops, [llength $ties] tie nets"
+if {$violations > 0} {
+  error "detailed route left $violations violations, listed in $reports/drc.rpt"
+}
