@@ -72,8 +72,9 @@ and a different length, is rejected: its body is read and discarded, and the
 sequencer sends a status packet with the bad-command flag.
 
 Releases 1.0 and 1.1 know types 0x01 to 0x04 and reject an ABORT as a bad
-command. Release 1.2 adds ABORT and its answer, the ACK report; every other
-rule on this page holds for all three releases.
+command. Release 1.2 adds ABORT and its answer, the ACK report. Release 1.3
+adds a revision field to the sequencer's STATUS body (section Revision). Every
+other rule on this page holds for all four releases.
 
 Commands are executed one at a time in arrival order. The sequencer takes the
 next command only when the previous one has finished, so a command that arrives
@@ -146,13 +147,15 @@ Bits     Field
 [2]      a report packet was cut by that reset and padded (link)
 [3]      a command packet was cut by that reset and its rest dropped (link)
 [5:4]    configured pass count minus one (sequencer)
-[15:6]   zero
+[9:6]    revision (sequencer, from release 1.3; see Revision)
+[15:10]  zero
 [31:16]  windows completed since the main-domain reset, modulo 65,536
          (sequencer)
 =======  =================================================================
 
-The sequencer's status packet (tag 0) has bits [3:1] at zero, and the link's
-(tag 1) has bits [0] and [31:4] at zero.
+The sequencer's status packet (tag 0) has bits [3:1] and [15:10] at zero. The
+link's (tag 1) has bits [0] and [31:4] at zero in every release, so it carries
+no revision.
 
 An ACK body is one word:
 
@@ -171,7 +174,8 @@ Bits     Field
 =======  =================================================================
 
 At most one of bits [0] and [1] is set. Bits [5:4] and [31:16] are those that a
-sequencer STATUS packet sent in the same place would carry.
+sequencer STATUS packet sent in the same place would carry. The ACK carries no
+revision, so its bits [15:6] are zero in release 1.3 too.
 
 Packets leave in the order in which the sequencer makes them. A link status
 packet goes out at the next packet boundary of the report link.
@@ -313,6 +317,36 @@ Resets meet an ABORT as they meet any other command:
   count of zero and the reset configuration. After a fabric reset alone, a
   window started before it may still run: the ABORT then acts on it as above,
   and its ACK also reports a cut whose ACK the reset discarded.
+
+Revision
+--------
+
+From release 1.3 the sequencer's STATUS body carries the block's revision in
+bits [9:6]. Every STATUS packet with tag 0 carries it, including one with the
+bad-command flag, and no reset changes it.
+
+=============  ========
+Release        Revision
+=============  ========
+1.0 to 1.2     0
+1.3            3
+=============  ========
+
+Each bit of the field is tied in the metal layers, so a later metal revision
+can send a new value without new base layers.
+
+Firmware reads the revision from the answer to a STATUS command sent once
+after reset. A nonzero value identifies the release by the table. Zero means
+release 1.2 or earlier, and an ABORT sent while the searcher is idle then
+tells 1.2 from the earlier releases. Release 1.2 answers it with an ACK, and
+releases 1.0 and 1.1 reject it with a STATUS packet whose bit [0] is set. For
+example, a STATUS body of 0x0000_00F0 after reset is release 1.3 with four
+passes configured, and 0x0000_0030 is release 1.2 or earlier.
+
+A sequencer STATUS packet that a main-domain reset cuts is padded with zero
+words (section Resets), so its revision reads as zero. The link's STATUS with
+bit [2] set follows such a packet, and firmware then discards it and sends
+STATUS again.
 
 Resets
 ------

@@ -271,6 +271,9 @@ RPT_ACK = 0x84
 CAPTURE_CUT = 1
 WINDOW_CUT = 2
 
+# revision in bits [9:6] of the sequencer's STATUS body, by release
+REVISIONS = {"1.0": 0, "1.1": 0, "1.2": 0, "1.3": 3}
+
 
 def header(kind, tag, length):
     return (kind << 24) | (tag << 16) | length
@@ -283,9 +286,16 @@ class Sequencer:
     since word 4 is a figure of the implementation. A set is an int64 array of
     shape (2, 2048) with a boolean mask of the samples written since the last
     main-domain reset.
+
+    The revision is the value that every sequencer STATUS body carries in bits
+    [9:6]. It comes from ties, so no reset changes it, and the default of zero
+    gives release 1.2. The ACK body never carries it.
     """
 
-    def __init__(self):
+    def __init__(self, revision=REVISIONS["1.2"]):
+        if not 0 <= revision < 16:
+            raise ValueError(f"revision {revision} does not fit bits [9:6]")
+        self.revision = revision
         self.main_reset()
 
     def main_reset(self):
@@ -305,7 +315,7 @@ class Sequencer:
         return []
 
     def status(self, bad=False):
-        return [[header(RPT_STATUS, 0, 1), self.fields() | int(bad)]]
+        return [[header(RPT_STATUS, 0, 1), self.fields() | (self.revision << 6) | int(bad)]]
 
     def read(self, index):
         words = to_words(self.sets[index])

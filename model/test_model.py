@@ -1,5 +1,6 @@
 import math
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -517,8 +518,8 @@ def window_of(name, k):
     return gen_cases.CASES[name].windows[k].samples()
 
 
-def configured(name):
-    sequencer = model.Sequencer()
+def configured(name, revision=0):
+    sequencer = model.Sequencer(revision)
     case = gen_cases.CASES[name]
     sequencer.config(case.passes, case.threshold)
     return sequencer
@@ -690,3 +691,56 @@ def test_count_wraps():
     sequencer.windows = 65535
     packets = sequencer.start(window_of("basic", 0), abort_pass=0)
     assert ack_fields(packets[-1]) == (0, 1, 0)
+
+
+# Revision field of the sequencer's STATUS body
+
+STATUS_HEADER = 0x8300_0001
+RELEASE_13 = model.REVISIONS["1.3"]
+
+
+def test_revision_by_release():
+    assert model.REVISIONS == {"1.0": 0, "1.1": 0, "1.2": 0, "1.3": 3}
+    assert model.Sequencer().revision == 0
+
+
+def test_status_carries_revision():
+    sequencer = model.Sequencer(RELEASE_13)
+    assert sequencer.status() == [[STATUS_HEADER, 0xF0]]
+    assert sequencer.status(bad=True) == [[STATUS_HEADER, 0xF1]]
+    assert sequencer.abort() == [[ACK_HEADER, 0x30]]
+
+
+def test_ack_differs_from_status_in_revision_only():
+    for revision in range(16):
+        sequencer = model.Sequencer(revision)
+        sequencer.config(3, 9)
+        sequencer.windows = 40000
+        (status,) = sequencer.status()
+        (ack,) = sequencer.abort()
+        assert ack_fields(ack) == (0, 3, 40000)
+        assert status[1] ^ ack[1] == revision << 6
+        assert (status[1] >> 10) & 0x3F == 0
+
+
+def test_revision_survives_reset_and_windows():
+    sequencer = configured("basic", RELEASE_13)
+    sequencer.start(window_of("basic", 0))
+    sequencer.start(window_of("basic", 0), taken=5)
+    packets = sequencer.start(window_of("basic", 0), abort_pass=0)
+    assert ack_fields(packets[-1]) == (0, 1, 2)
+    assert sequencer.status() == [[STATUS_HEADER, 0x0002_00C0]]
+    sequencer.main_reset()
+    assert sequencer.status() == [[STATUS_HEADER, 0xF0]]
+
+
+def test_revision_must_fit_its_field():
+    for revision in (-1, 16):
+        with pytest.raises(ValueError):
+            model.Sequencer(revision)
+
+
+def test_revision_matches_metal_patch():
+    text = (REPO / "eco" / "metal1" / "rtl.patch").read_text()
+    ties = re.findall(r"^\+.*localparam logic \[3:0\] REVISION = 4'd(\d+);", text, re.M)
+    assert ties == [str(RELEASE_13)]
