@@ -22,7 +22,7 @@ include eco/release13.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function eco-unit eco-function bench-allones synth floorplan place equiv early
+ci: model-check unit function eco-unit metal1-function bench-allones synth floorplan place equiv early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function
@@ -73,16 +73,24 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off: release 1.1's layout to GDS from the committed files, the
-# project's own checks and every check of signoff, then the same for the ECO
-# of release 1.2 on that layout. Each is run even when an earlier one fails,
-# and the target fails if any did.
-.PHONY: signoff
-signoff: final
+# Whole sign-off of release 1.3: release 1.1's layout and release 1.2's ECO
+# on it rebuilt from the committed files, then the tape-out database with its
+# spare cells and the metal ECO on it, each with the project's own checks and
+# every check of signoff. Each is run even when an earlier one fails, and the
+# target fails if any did. Releases 1.1 and 1.2 are signed off by
+# signoff-1.2, as at their tags.
+.PHONY: signoff signoff-1.2
+signoff: metal1-final
+	@failed=""; \
+	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
+	$(MAKE) --no-print-directory metal1-signoff || failed="$$failed metal1-signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-1.2: final
 	@failed=""; \
 	for check in final-checks place-check scan-shift reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP).toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed:$$failed"; exit 1; fi
