@@ -430,3 +430,204 @@ patched sign-off bench adds the runs ``test=abort`` and ``test=abort_resets``.
        pass, with its RESULT sent unless a fabric reset discarded it.
      - ``abort_tb`` (both outcomes accepted in that cycle, and logged);
        ``test=abort`` (sweep of the ABORT's time across pass 0's RESULT)
+
+Spare cells and metal ECO of release 1.3
+----------------------------------------
+
+Release 1.3 puts spare cells into release 1.2's routed database and then adds
+the revision field as a metal-only change on them (the plan, sections Spare
+cells and Metal ECO for release 1.3, and the interface, section Revision). Both
+stages were read against the requirements, the plan and the interface, with
+release 1.2's patch netlist, the stage reports and the floorplan check's spare
+rules, and the cases below were worked through them. The figures come from runs
+on the present builds, made in a separate folder: timing of the tape-out
+database and of the metal ECO's database with the flow's corners and extracted
+parasitics, with what-if rewiring made in memory only, the floorplan check on a
+copy of the tape-out DEF with one spare flop joined to a chain, synthesis of
+release 1.2's patch with only the spare cell types allowed, and a second run of
+both stages, which gave identical reports and parasitics. The revision field's
+select and the STATUS and ACK cases were reasoned, not run. Each decode that the
+select takes is a full compare (state 9, kind 5, word index 0), so the select
+equals the RTL's write condition of a STATUS body also in unreachable encodings
+(state 15, kinds 6 and 7, indices 2 to 7). STATUS after reset and after a
+rejected command, a queued STATUS, the ACK, the link's STATUS and either reset
+in the middle of a STATUS all come out as the interface states. The spares'
+places against the macro halos and the supply straps gave no case either. The
+nearest spare lies 3.8 um outside a halo, and 54 of the 470 spares lie under an
+M5 strap, a smaller share than for the block's other cells. The failing cases
+give the figures of the database as reviewed (470 spare cells). The fixes were
+then made as each row says, before the recorded runs, and the rows name what
+was left undone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The plan says that release 1.2 went to masks, and adds the spare cells
+       to its routed database afterwards. Spare cells and the refilled rows are
+       base layers, so release 1.3 is a metal-only change only if the masks are
+       made from the tape-out database, which the plan does not say. Nothing
+       pins that database either. Make rebuilds ``build/spare/final`` from the
+       present scripts and tools, so a later change to the spare stage, the
+       finish stage or the router changes the base layers under the next metal
+       change without notice. The metal ECO and its frozen check start from
+       whatever that folder holds.
+     - high
+     - Made: the plan names the tape-out database as the one that goes to
+       masks. Its DEF's checksum is committed, and the metal ECO starts only
+       from a database with that checksum (a make gate on the DEF, and the
+       stage's own check of a DEF written from the database that it reads).
+     - both gates, seen to fail on a wrong checksum (the stage stops and names
+       the sums); the metal ECO's frozen check (base layers kept) against the
+       checked DEF
+   * - DR-40
+     - A fix that needs a flop often finds the nearest spare flop behind the
+       wrong clock gate. Twelve of the 24 spare flops sit on gated leaves,
+       because each takes the leaf of the nearest register of its clock,
+       datapath registers included. The flops of c07, c09, c11, c13 and c15 sit
+       behind the gates of the transform unit, the correlator and two window
+       macros, which none of those clusters' control registers use, and such a
+       flop is clocked only while that unit or macro is active. Of the 813
+       control registers with a D pin, 119 have such a flop as their nearest
+       spare flop, and 43 lie more than 15 um from a flop that they can use
+       (``u_seq.cell_id[9]`` 31.1 um, ``u_sss.sss_nid1[6]`` 31.2 um, the
+       capture's registers up to 17.1 um). Of the three ``clk`` flops beside
+       the sequencer only two run free, and the third is behind the peak
+       search's gate.
+     - medium
+     - Made: a base flop takes the leaf of the cluster's control register of
+       its clock nearest to the centre, and sits beside it; a cluster that
+       reaches only clock gates, and the reserve sets, take free-running
+       leaves; each reserve set has three flops. Five of the 26 spare flops are
+       now gated, each behind the gate of its own cluster's registers (the
+       secondary search and the peak search). Not done: a per-register
+       distance to the nearest usable flop in the report.
+     - the spare flop table of ``route/reports/spare_insert.rpt`` (leaf,
+       neighbour, gated or not)
+   * - DR-41
+     - A fix that uses a spare flop joins it to a chain in metal, with its SI
+       and QN wired into a hop between two chain flops and no buffer. In
+       shift mode at the fast corner the hop from the spare's QN to the next
+       SI misses hold by 0.9 ps for c13's flop ahead of
+       ``u_capture.count[5]``, and passes by 0.6 and 1.7 ps for the flops of
+       c07 and c15 (timing run with the join made in memory and no wire on the
+       new net). A spare gate between two registers, timed the same way in
+       functional mode, held hold by 11.0 ps or more. The floorplan check also fails a correct join
+       in four places (run on a copy of the tape-out DEF with c04's gated flop
+       joined into chain 6, exit 1). These are the spare rule, the count of
+       scan enables (10,655 of 10,654), chain 6 against the recorded chain
+       report (one flop longer and now inverting), and the balance on ``clk``,
+       because five of the seven chains already hold 1,466 flops and the joined
+       one reaches 1,467 against a mean of 1,465.9.
+     - medium
+     - Made in the plan and the check: a fix joins a spare flop in front of
+       the register beside it and puts a spare buffer of the cluster in the
+       QN to SI hop. The floorplan check balances the chains without spare
+       flops, takes a joined spare whose SE comes from ``scan_en``, counts the
+       scan enables over the flops in the chains, and asks SI and SE tied low
+       of every other spare. A change that joins one must write its own chain
+       report. No join has been made or timed in a layout yet.
+     - shift-mode hold in the sign-off's timing of the changed layout; the
+       floorplan check and the scan shift check on that layout with its own
+       chain report
+   * - DR-42
+     - The reserve sets are sized by count (106 gates against release 1.2's
+       63), not by the mix that a change of that size needs. Release 1.2's
+       patch synthesized with every cell but the spare types barred takes 66
+       cells, among them 10 AND3, 9 AND4, 5 AO32 and 3 OR3. The two reserve
+       clusters hold 4 AND3, 4 AND4, 2 AO32 and 2 OR3, and no other cluster has
+       any of these types. With the base types alone the patch takes 93 cells,
+       49 of them AND2, against 26 AND2 in the whole block. Such a change near
+       the sequencer would draw on most clusters of the block, with legs far
+       beyond the reach of 15 um.
+     - medium
+     - Made: each reserve set now holds 44 gates (11 INV, 8 AND2, 7 AND4,
+       3 AO32, 2 AND3, 2 OR3 and others), so the two hold 14 AND4, 6 AO32,
+       4 AND3 and 4 OR3, where an AND4 with one input moved to a tie-high
+       net serves as an AND3; and three free-running flops each (DR-40). Not
+       done: the synthesis is not repeated by make.
+     - synthesis of ``eco/abort_patch.sv`` with only the spare types allowed
+       (66 cells, and 93 with the base types), compared with the reserve
+       clusters' contents in the spare stage's report
+   * - DR-43
+     - Every cluster has one base set, whatever it reaches. c00 reaches 240
+       control points of the link and the sequencer with 15 gates, while c13
+       to c17 hold 15 gates each for 5, 3, 1, 1 and 1 points. The revision
+       field alone took all three AO21 of c06, and ``u_seq.rpt_word[18]``,
+       ``[25]``, ``[28]`` and ``[31]`` now lie 16.3 to 18.1 um from a free
+       AO21, beyond the reach.
+     - low
+     - Made in part: a cluster takes one base set for each 100 points that it
+       reaches (c00 three, c01 two), so the block holds 21 base sets. Not
+       done: smaller sets for clusters with few points, and the distance to
+       the nearest free AO21 in the report.
+     - points and gates per cluster in ``route/reports/spare_insert.rpt``; the
+       distance to a free AO21 after each metal change
+   * - DR-44
+     - The plan's reach section gives about 1 ps per micron between register
+       and spare for both legs together, but its own figures (87 ps at 30 um
+       and 57 ps at 15 um, with 27 ps for the gate) mean 2 ps per micron of
+       distance, that is 1 ps per micron of each leg. The derivation also
+       covers only the gate in front of the D pin. The revision field's select
+       runs two legs of 48 um from c04, beside the decodes, to c06, beside the
+       field's registers. The select's slack (196 ps to ``rpt_word[7]``)
+       absorbs them, but a select from logic with less slack would not. The
+       field bits themselves lost 18.1 to 28.9 ps with their AO21 1
+       to 6 um from the register, inside the derivation.
+     - low
+     - Made: the reach section gives 1 ps a micron of each leg, 2 ps a micron
+       of distance, and says that logic ahead of the and-or gate, such as a
+       select, usually arrives early and can lie farther away.
+     - the slack table of ``route/reports/metal_eco.rpt`` against the
+       derivation
+   * - DR-45
+     - The gate in front of the spare stage compares release 1.2's DEF with its
+       checksum, but the stage reads the ODB beside it. Both come from the same
+       finish run, yet a later write of the ODB alone would pass the gate
+       unseen (reasoned, not run).
+     - low
+     - Made: both stages write a DEF from the database that they have read
+       and compare its checksum.
+     - the stages' checks, seen to fail once each (the spare stage given
+       release 1.1's database, the metal ECO given a wrong checksum)
+   * - DR-46
+     - The metal ECO's report gives slack at the four changed registers only,
+       yet its new loads and rerouted nets cost paths that it does not
+       change. The block's
+       worst path, to ``u_seq.rpt_word[26]``, went from 40.9 to 40.2 ps, 0.2 ps
+       above the flow's margin, ``rpt_word[24]`` from 54.2 to 53.5 ps, and the
+       worst path through ``push_result``'s QN from 101.6 to 94.4 ps (timing
+       runs of the tape-out database and of the metal ECO's database).
+     - low
+     - Made in part: the report gives the worst setup and hold slack before
+       and after the change. Not done: a list of every endpoint that lost
+       slack, and a stop below the flow's margin; the sign-off's slack check
+       and the setup goal judge the result.
+     - ``route/reports/metal_eco.rpt``; the sign-off's slack check of the
+       metal ECO
+   * - DR-47
+     - The field's constants hang on shared tie nets. Bits 8 and 9 keep their
+       A2 on tie-low nets with 9 and 14 other pins, and bits 6 and 7 share one
+       tie-high net with the XOR2 of c06, so freeing a neighbouring pin means
+       cutting a net that the revision depends on. The plan says that a later
+       revision moves pins between tie nets, but no stage does it. The metal
+       ECO run again on its own output with a REVISION of 5 stops at an
+       existing net name (run, exit 1). With fresh names it would put a second
+       and-or in front of the first, which can only set bits, so 3 followed by
+       5 would read 7 (reasoned). Tie nets reach 17.2 um (c05, whose ``clk``
+       flop sits 13.6 um from the cluster), and only the stage itself bounds
+       their pins and length.
+     - low
+     - None in this release: a later revision is a metal ECO of its own, which
+       finds the four AO21 by their D pins and moves each A2 to a tie net of
+       the new value, and must first move any other pin off a net that it
+       cuts. The plan's metal ECO section says so. The tie nets' pins are
+       bounded by the spare stage alone.
+     - the equivalence check of that stage's netlist against the RTL with the
+       new REVISION; the floorplan check

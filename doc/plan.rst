@@ -609,13 +609,16 @@ wires the router lays again.
 Spare cells
 -----------
 
-Release 1.2 went to masks with the modem, so from release 1.3 on a logic fix
-must be made in metal alone. The tape-out database therefore carries spare
-cells, added by ``flow/spare_insert.tcl`` to release 1.2's routed database
-after its DEF has been compared with the checksum of the release build. The
-stage takes the fill out, places the spares with every start cell locked,
-ties their inputs, routes the tie and clock nets that they join, and the
-flow's finish stage puts the fill back.
+Release 1.2's logic goes to masks with the modem, and once the base layers are
+made a logic fix can only be made in metal. The database that goes to masks,
+the tape-out database, is therefore release 1.2's routed database with spare
+cells added by ``flow/spare_insert.tcl``. The stage starts only when the DEF of
+the database that it reads has the checksum of release 1.2's release build. It
+takes the fill out, places the spares with every start cell locked, ties their
+inputs, routes the tie and clock nets that they join, and the flow's finish
+stage puts the fill back. The tape-out database's DEF has a committed checksum
+(``eco/tape-out.sha256``), and every metal ECO starts only from a database with
+that checksum, since its base layers are those of the masks.
 
 Where fixes land
 ~~~~~~~~~~~~~~~~
@@ -648,30 +651,35 @@ that were closed without it.
 ========================  ==============================================  ==========
 Set                       Gates                                           Flops
 ========================  ==============================================  ==========
-Base (every cluster)      2 INV, BUF, NAND2, NOR2, AND2, OR2, 3 AO21,     one on each
-                          AO22, OA21, AOI21, XOR2, XNOR2 (15)             clock that
-                                                                          the cluster
-                                                                          reaches
-Reserve (two)             8 INV, 2 BUF, 3 NAND2, 3 NOR2, 4 AND2, 2 OR2,   2
-                          2 AND3, OR3, 2 AND4, 4 AO21, OA21, AOI21,
-                          2 AO22, AO32, XOR2, XNOR2 (38)
+Base                      2 INV, BUF, NAND2, NOR2, AND2, OR2, 3 AO21,     none
+                          AO22, OA21, AOI21, XOR2, XNOR2 (15)
+Reserve (two)             11 INV, BUF, NAND2, 2 NOR2, 8 AND2, OR2,        3
+                          2 AND3, 2 OR3, 7 AND4, 2 AO21, 3 AO32, OA21,
+                          AO22, XOR2, XNOR2 (44)
 ========================  ==============================================  ==========
 
-The two reserve sets go to the clusters nearest ``u_seq.state[0]`` and
-``u_link.rpt_valid``. With the base sets of those clusters they hold 106 gates
-and six flops within reach of the sequencer and the link (three on ``clk``
-beside the sequencer and three on ``fab_clk`` beside the link), against
-release 1.2's 63 gates and three flops.
+A cluster takes one base set for each 100 control points that it reaches, at
+least one, since a dense unit needs more fixes than a lone clock gate, and a
+flop on each clock that its control registers use. The two reserve sets go to
+the clusters nearest ``u_seq.state[0]`` and ``u_link.rpt_valid``. Together they
+hold release 1.2's patch by kind as well as by count, with its AND5, OR5, OR4,
+OA211 and AO221 made of narrower gates: 22 inverters, 14 AND4, 16 AND2, 6 AO32,
+4 AND3 and 4 OR3 against the patch's 21, 9 (13 with the AND5), 9, 6, 2 and 1
+(and the OR5 and OR4). With the base sets there, 118 gates and eight flops lie
+within reach of the sequencer and the link: three on free-running ``clk``
+leaves beside the sequencer and three on ``fab_clk`` beside the link from the
+reserve sets, and a base flop each.
 
 Reach
 ~~~~~
 
 A fix in front of a D pin puts one and-or gate and two wire legs, from the old
 next-state net to the spare and back to the register, on the register's path.
-At the slow corner the gate takes about 27 ps and each micron between the
-register and the spare about 1 ps, for both legs together. We measured this on
-a first trial with clusters 30 um apart, where the revision field's bit 7 lost
-87 ps for an AO21 30 um away. With every control point within 15 um of a
+At the slow corner the gate takes about 27 ps and each leg about 1 ps a micron,
+so each micron between the register and the spare costs about 2 ps. We
+measured this on a first trial with clusters 30 um apart, where the revision
+field's bit 7 lost 87 ps for an AO21 30 um away. Logic ahead of that gate, such
+as a select, usually arrives early and can lie farther away. With every control point within 15 um of a
 cluster's centre, such a fix costs at most about 57 ps. On release 1.2's
 database 804 of the 810 control registers have at least 97 ps of setup slack in
 the flow's timing, so a fix in front of any of them keeps the flow's margin of
@@ -684,23 +692,27 @@ The stage places cluster centres by a greedy cover. Candidates lie on a 4 um
 grid where at least 35% of an 8.6 um square is free of cells, macros and halos,
 and each new centre reaches the most control points that no centre reaches
 yet. On release 1.2's database this gives 18 clusters; after legalization
-every control point lies within 12.2 um of a spare gate.
+every control point lies within 12.1 um of a spare gate.
 
 Flops, ties and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 A spare flop sits on a clock leaf from the start, because a metal change cannot
-add a sink to the tree, and the metal ECO's sign-off keeps the tree. Each
-takes the leaf of its clock's register nearest to the cluster and a place
-beside that register, so the leaf grows by a few microns; the reserve sets'
-flops take free-running leaves. The flops stay out of the scan chains, with D,
-SI and SE tied low, so they hold 0 in every mode and no chain or scan path
-changes in the tape-out database. A fix that uses a spare flop joins it to the
-nearest chain in metal, by moving one chain flop's SI to the spare's QN. The
-floorplan and scan check counts them apart: the chains must be balanced on the
-other flops as before, and every spare flop must be out of the chains with
-those three pins on a tie-low net. The scan shift check traces the chains as
-stitched, so it does not see the spares, and the reset check sees them at 0
+add a sink to the tree, and the metal ECO's sign-off keeps the tree. A base
+flop takes the leaf of the nearest control register of its clock in its
+cluster and a place beside that register, so the leaf grows by a few microns
+and a fix in a gated unit stays under that unit's gate. A cluster that reaches
+only clock gates, and the reserve sets, take free-running leaves. The flops
+stay out of the scan chains, with D, SI and SE tied low, so they hold 0 in every
+mode and no chain or scan path changes in the tape-out database. A fix that
+uses a spare flop joins it to the chain of the register beside it in metal, in
+front of that register, and puts a spare buffer of the cluster in the short
+hop from the spare's QN to that register's SI: the review found that hop 0.9 ps
+short of hold at the fast corner without it (DR-41). The floorplan and scan
+check counts the spares apart: the chains must be balanced on the other flops,
+a joined spare's SE must come from ``scan_en``, and every other spare flop
+must have SI and SE on a tie-low net. The scan shift check traces the chains as
+stitched, so it does not see unused spares, and the reset check sees them at 0
 after the first clock.
 
 Each cluster has two tie-high cells, which drive input B of its first XOR2 and
@@ -714,14 +726,14 @@ Outputs are left open.
 Cost
 ~~~~
 
-The 470 spare cells (346 gates, 24 flops, 36 tie-highs and 64 tie-lows) take
-46.3 um2 of the core, which is 49.9% full of cells
-with fill removed, so no start cell moves. They leak 2.6 uW at the typical
-corner and 16 uW at the slow one by their Liberty views, against 47.95 mW for
-the block. The flops' clock pins load 20 leaves; insertion and skew stay at
-246.0 ps and 23.3 ps at the slow corner, and the flow's setup slack went from
-40.4 to 40.7 ps. The sign-off's power and drop figures of the tape-out database
-are in its run record.
+The 539 spare cells (403 gates, 26 flops, 36 tie-highs and 74 tie-lows) take
+52.8 um2 of the core, which is 49.9% full of cells with fill removed, so no
+start cell moves. By their Liberty views, averaged over input states, they leak
+about 5 uW at the typical corner and 31 uW at the slow one, against 47.95 mW
+for the block. The flops' clock pins load a few leaves each by one pin; insertion and
+skew stay at 246.0 ps and 23.3 ps at the slow corner, and the flow's setup slack
+went from 40.4 to 40.3 ps. The sign-off's power and drop figures of the
+tape-out database are in its run record.
 
 Metal ECO for release 1.3
 -------------------------
@@ -748,7 +760,15 @@ names are too. The select takes an AND4, an inverter and an AND2. Each field bit
 takes an AO21 whose input A2 is the bit's own tie connection: for a bit at 1
 the pin moves to the nearest tie-high net, and a bit at 0 keeps the tie-low
 that the spare insertion gave it. A later revision moves those pins between tie
-nets in metal.
+nets in metal. Such a later revision is a metal ECO of its own, which finds the
+four AO21 by their D pins and moves each A2 pin onto a tie net of the new value,
+after moving any other pin off a tie net that it cuts.
+
+The change touches 23 nets: the three decodes, ``push_result``'s QN and
+``rpt_push``'s next state that the select reads, the four old next states, the
+three select nets and four new D nets, and the tie nets whose pins move. Its
+sign-off bounds the rerouted nets at 40, for those and a few neighbours that
+the router lays again, and the added cells at none.
 
 The stage chooses spares by query: of the free spares of each cell type, the one
 nearest to the cells that it joins, with the field bits in order of their
@@ -756,6 +776,7 @@ setup slack, so the tightest bit takes the nearest AO21. It moves the inputs
 from the tie nets to the logic nets, connects the outputs, and routes the
 touched nets incrementally. No cell is added, moved, resized or removed, and
 the fill stays; the stage stops if any cell differs from the start. The
-spares taken and the slack at each changed register are in
+spares taken, the slack at each changed register and the worst slack before
+and after the change are in
 ``route/reports/metal_eco.rpt`` of the build, and the figures of the recorded
 run in its run record.

@@ -53,7 +53,7 @@ metal1-synth: metal1-sources
 # build.
 SPARE_DIR := build/spare
 SPARE_START := $(ECO_DIR)/final/$(TOP).odb
-SPARE_FLOW = SPARE_START=$(SPARE_START) SPARE_CHAINS=$(ECO_DIR)/place/scan_chains \
+SPARE_FLOW = SPARE_START=$(SPARE_START) SPARE_CHECKSUM=eco/release-1.2.sha256 SPARE_CHAINS=$(ECO_DIR)/place/scan_chains \
   $(MAKE) --no-print-directory FLOW_OUT=$(SPARE_DIR) FLOW_NETLIST=$(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: spare-start spare-apply spare-route spare-finish spare-final spare-stage-apply \
@@ -89,12 +89,20 @@ spare-stage-finish:
 # Metal-only ECO on the tape-out database
 METAL_START := $(SPARE_DIR)/final/$(TOP).odb
 METAL_SPEF := $(SPARE_DIR)/final/$(TOP).spef
-METAL_FLOW = METAL_START=$(METAL_START) METAL_SPEF=$(METAL_SPEF) METAL_PKG=$(M1_RTL)/ncs_pkg.sv \
+METAL_FLOW = METAL_START=$(METAL_START) METAL_SPEF=$(METAL_SPEF) METAL_CHECKSUM=eco/tape-out.sha256 METAL_PKG=$(M1_RTL)/ncs_pkg.sv \
   $(MAKE) --no-print-directory FLOW_OUT=$(M1_DIR) FLOW_NETLIST=$(M1_DIR)/synth/$(TOP).v
 
 .PHONY: metal1-apply metal1-finish metal1-final metal1-stage-apply metal1-stage-finish
 
-metal1-apply: spare-final metal1-sources
+# The metal ECO starts only from the tape-out database whose checksum is
+# committed, since its base layers are those of the masks.
+.PHONY: metal1-start
+metal1-start: spare-final
+	@sha256sum --check --quiet eco/tape-out.sha256 || \
+	  { echo "metal1-start: $(SPARE_DIR)/final/$(TOP).def is not the tape-out database"; exit 1; }
+	@echo "metal1-start: $(SPARE_DIR)/final/$(TOP).def is the tape-out database"
+
+metal1-apply: metal1-start metal1-sources
 	@$(METAL_FLOW) metal1-stage-apply
 
 metal1-finish: metal1-apply
@@ -104,7 +112,8 @@ metal1-final: metal1-finish
 	@$(METAL_FLOW) eco-stage-gds eco-stage-checks
 
 metal1-stage-apply:
-	$(call flow-stage,metal1-apply,flow/metal_eco.tcl,$(FLOW_RT)/eco.odb,$(METAL_START) $(METAL_SPEF) $(M1_RTL)/ncs_pkg.sv $(FLOW_LATE) constraints)
+	$(call flow-stage,metal1-apply,flow/metal_eco.tcl,$(FLOW_RT)/eco.odb,$(METAL_START) $(METAL_SPEF) \
+	  eco/tape-out.sha256 $(M1_RTL)/ncs_pkg.sv $(FLOW_LATE) constraints)
 
 metal1-stage-finish:
 	$(call flow-stage,metal1-finish,flow/finish.tcl,$(FLOW_FINAL)/$(TOP).odb,$(FLOW_RT)/eco.odb $(FLOW_LATE) constraints)

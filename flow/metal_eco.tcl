@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] corners.tcl]
 set reports $out/route/reports
 file mkdir $reports
 read_db $::env(METAL_START)
+
+# The database read must be the tape-out database: its DEF, written afresh,
+# must have the committed checksum.
+write_def $out/route/start.def
+set handle [open $::env(METAL_CHECKSUM)]
+set expected [lindex [read $handle] 0]
+close $handle
+set found [lindex [exec sha256sum $out/route/start.def] 0]
+if {$found ne $expected} {
+  error "$::env(METAL_START) is not the tape-out database: its DEF has sha256 $found, not $expected"
+}
+file delete $out/route/start.def
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_REPORT_SDC) $out/logs/metal_sdc.log
 use_wire_rc
@@ -25,6 +37,7 @@ puts "flow: revision $revision in bits \[[expr {$field_low + $field_width - 1}]:
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(METAL_SPEF)
 }
+set before [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -309,8 +322,8 @@ foreach flop $flops {
   set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0] slack]
   puts $report [format "  %-34s %10.1f %10.1f" [string map {\\ {}} [$flop getName]] $setup $hold]
 }
-puts $report [format "Worst setup slack at slow %.1f ps, hold at fast %.1f ps" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts $report [format "Worst setup slack at slow %.1f ps, hold at fast %.1f ps (before the change %.1f and %.1f ps)" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast] {*}$before]
 puts $report ""
 puts $report "Nets routed: [llength $rerouted]"
 foreach name [lsort $rerouted] {

@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] corners.tcl]
 set reports $out/route/reports
 file mkdir $reports $out/place
 read_db $::env(SPARE_START)
+
+# The database read must be the released one: its DEF, written afresh, must
+# have the release build's checksum.
+write_def $out/route/start.def
+set handle [open $::env(SPARE_CHECKSUM)]
+set expected [lindex [read $handle] 0]
+close $handle
+set found [lindex [exec sha256sum $out/route/start.def] 0]
+if {$found ne $expected} {
+  error "$::env(SPARE_START) is not release 1.2's database: its DEF has sha256 $found, not $expected"
+}
+file delete $out/route/start.def
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_REPORT_SDC) $out/logs/spare_sdc.log
 use_wire_rc
@@ -25,10 +37,11 @@ set spare_base {
   XOR2x1 1 XNOR2x1 1
 }
 set spare_reserve {
-  INVx1 8 BUFx2 2 NAND2x1 3 NOR2x1 3 AND2x2 4 OR2x2 2 AND3x1 2 OR3x1 1 AND4x1 2 AO21x1 4
-  OA21x2 1 AOI21x1 1 AO22x1 2 AO32x1 1 XOR2x1 1 XNOR2x1 1
+  INVx1 11 BUFx2 1 NAND2x1 1 NOR2x1 2 AND2x2 8 OR2x2 1 AND3x1 2 OR3x1 2 AND4x1 7 AO21x1 2
+  AO32x1 3 OA21x2 1 AO22x1 1 XOR2x1 1 XNOR2x1 1
 }
-set reserve_flops 2
+set points_per_base 100
+set reserve_flops 3
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L
 set reserve_anchors {u_seq.state[0] u_link.rpt_valid}
@@ -304,7 +317,11 @@ foreach cluster $clusters {
   lassign $cluster cx cy reached
   set tag [format c%02d $index]
   set reserves [expr {[dict exists $reserve_count $index] ? [dict get $reserve_count $index] : 0}]
-  set contents $spare_base
+  set bases [expr {1 + [llength $reached] / $points_per_base}]
+  set contents {}
+  for {set r 0} {$r < $bases} {incr r} {
+    lappend contents {*}$spare_base
+  }
   for {set r 0} {$r < $reserves} {incr r} {
     lappend contents {*}$spare_reserve
   }
@@ -326,37 +343,50 @@ foreach cluster $clusters {
     lappend members $inst
   }
 
-  # Flops: one on each clock that the cluster's control registers use (clk
-  # where it reaches clock gates alone), and two more with each reserve set
-  # on its anchor register's clock
-  set flop_clocks {}
+  # Flops: one on each clock that the cluster's control registers use, beside
+  # the nearest of them and on its leaf, so that a fix in a gated unit stays
+  # under its gate; one on clk's nearest free-running leaf where the cluster
+  # reaches clock gates alone; and three with each reserve set on free-running
+  # leaves of its anchor register's clock, since the sequencer's and the link's
+  # clocks have no gate
+  set nearest_on {}
   foreach i $reached {
-    set name [lindex $points $i 2]
-    if {[dict exists $registers $name]} {
-      set flop_name [string map {\\ {}} [[dict get $registers $name] getName]]
-      if {[dict exists $flop_clock $flop_name] && [dict get $flop_clock $flop_name] ni $flop_clocks} {
-        lappend flop_clocks [dict get $flop_clock $flop_name]
-      }
+    lassign [lindex $points $i] px py name
+    if {![dict exists $registers $name]} {
+      continue
+    }
+    set inst [dict get $registers $name]
+    set flop_name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $flop_clock $flop_name]} {
+      continue
+    }
+    set clock [dict get $flop_clock $flop_name]
+    set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+    if {![dict exists $nearest_on $clock] || $distance < [lindex [dict get $nearest_on $clock] 0]} {
+      dict set nearest_on $clock [list $distance $inst]
     }
   }
-  if {![llength $flop_clocks]} {
-    set flop_clocks clk
+  set flop_list {}
+  foreach clock [lsort [dict keys $nearest_on]] {
+    lappend flop_list [list $clock [lindex [dict get $nearest_on $clock] 1]]
   }
-  set flop_clocks [lsort $flop_clocks]
+  if {![llength $flop_list]} {
+    lappend flop_list {clk free}
+  }
   foreach anchor [dict get $reserve_anchor $index] {
     set clock [dict get $flop_clock [string map {\\ {}} [[register $anchor] getName]]]
     for {set r 0} {$r < $reserve_flops} {incr r} {
-      lappend flop_clocks $clock
+      lappend flop_list [list $clock free]
     }
   }
   set n 0
-  foreach clock $flop_clocks {
+  foreach item $flop_list {
+    lassign $item clock neighbour
     incr n
     set flop [odb::dbInst_create $block $scan_master "spare_${tag}_flop_$n"]
     lappend members $flop
-    lappend spare_flops [list $flop $clock $cx $cy [expr {$n > [llength $flop_clocks] - $reserves * $reserve_flops}]]
+    lappend spare_flops [list $flop $clock $cx $cy $neighbour]
   }
-  set flop_list $flop_clocks
 
   # Ties
   # Two tie-highs take input B of the cluster's first XOR2 and XNOR2, which
@@ -412,17 +442,15 @@ foreach cluster $clusters {
     incr k
   }
   lappend added {*}$members
-  lappend cluster_lines [list $tag $cx $cy [llength $reached] $reserves [llength $gates] [llength $flop_list] $tie_count]
+  lappend cluster_lines [list $tag $cx $cy [llength $reached] $bases $reserves [llength $gates] [llength $flop_list] $tie_count]
   incr index
 }
 
 # Spare flops on the clock
-# Each is clocked from the start, since the tree cannot change in metal: it
-# takes the leaf of its clock's flop nearest to the cluster and a place beside
-# that flop, so the leaf grows by little. A reserve set's flops take
-# free-running leaves, since the sequencer's clock has no gate. Data, scan
-# data and scan enable are tied low, so a spare holds 0 in every mode and no
-# chain changes; a fix that uses one joins it to a chain in metal.
+# Each is clocked from the start, since the tree cannot change in metal, and
+# sits beside the register whose leaf it takes, so the leaf grows by little.
+# Data, scan data and scan enable are tied low, so a spare holds 0 in every
+# mode and no chain changes; a fix that uses one joins it to a chain in metal.
 set gating {}
 set touched {}
 set insertions {}
@@ -435,26 +463,27 @@ dict for {name clock} $flop_clock {
   }
 }
 foreach item $spare_flops {
-  lassign $item flop clock cx cy reserve
-  set best {}
-  foreach place [dict get $flop_places $clock] {
-    lassign $place x y inst
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$best ne "" && $distance >= [lindex $best 0]} {
-      continue
-    }
-    if {$reserve} {
+  lassign $item flop clock cx cy neighbour
+  if {$neighbour eq "free"} {
+    set best {}
+    foreach place [dict get $flop_places $clock] {
+      lassign $place x y inst
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
       set leaf [[$inst findITerm CLK] getNet]
       if {![dict exists $gating [$leaf getName]]} {
         dict set gating [$leaf getName] [gated $leaf]
       }
-      if {[dict get $gating [$leaf getName]]} {
-        continue
+      if {![dict get $gating [$leaf getName]]} {
+        set best [list $distance $inst]
       }
     }
-    set best [list $distance $inst]
+    set neighbour [lindex $best 1]
   }
-  lassign $best distance neighbour
+  lassign [centre $neighbour] x y
+  set distance [expr {abs(double($x) / $dbu - $cx) + abs(double($y) / $dbu - $cy)}]
   set leaf [pin_net $neighbour CLK]
   [$flop findITerm CLK] connect $leaf
   $flop setLocation {*}[$neighbour getLocation]
@@ -553,9 +582,9 @@ puts $report [format "Control points: %d, reach %.1f um; farthest from a spare g
   [llength $points] $spare_reach {*}$farthest]
 puts $report [format "Cells added: %d, %.2f um2" [llength $added] $area]
 puts $report ""
-puts $report [format "%-8s %8s %8s %8s %8s %6s %6s %5s" cluster x y points reserve gates flops ties]
+puts $report [format "%-8s %8s %8s %8s %6s %8s %6s %6s %5s" cluster x y points base reserve gates flops ties]
 foreach line $cluster_lines {
-  puts $report [format "%-8s %8.2f %8.2f %8d %8d %6d %6d %5d" {*}$line]
+  puts $report [format "%-8s %8.2f %8.2f %8d %6d %8d %6d %6d %5d" {*}$line]
 }
 puts $report ""
 puts $report "Spare flops"

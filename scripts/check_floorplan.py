@@ -25,10 +25,11 @@ PAIR_CHANNEL_UM = (5.0, 0.1)
 SET_ORIENTATIONS = {0: (["S", "FS", "S", "FS"], "R180 MX R180 MX"),
                     1: (["FN", "N", "FN", "N"], "MY R0 MY R0")}
 SCAN_CHAINS = {"clk": 7, "fab_clk": 1}
-# Spare flops of the tape-out database stay out of the chains, with their
-# data, scan data and scan enable tied low, until a metal change uses one.
+# Spare flops of the tape-out database stay out of the chains, with scan data
+# and scan enable tied low, until a metal change joins one to a chain. Chains
+# are balanced on the other flops.
 SPARE_PREFIX = "spare_"
-SPARE_TIED_PINS = ("D", "SI", "SE")
+SPARE_TIED_PINS = ("SI", "SE")
 SIGNAL_TOP = "M7"
 SUPPLY_ONLY = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
@@ -611,15 +612,16 @@ def check_chains(check, design, settings, chains_report):
     check.figure("scan flops outside the chains, spare flops aside", unchained, unchained == 0, "0")
     if spares:
         loose = []
-        for name in sorted(spares):
+        for name in sorted(spares - seen):
             for pin in SPARE_TIED_PINS:
                 net = design.pin_net.get((name, pin))
                 source = design.driver(net) if net is not None else None
-                if name in seen or source is None or source[0] == "PIN" \
+                if source is None or source[0] == "PIN" \
                         or not design.components[source[0]]["master"].startswith("TIELO"):
                     loose.append(f"{plain(name)}/{pin}")
-        check.figure("spare flops out of the chains, tied low", f"{len(spares) - len(set(p.split('/')[0] for p in loose))} of {len(spares)}",
-                     not loose, f"all, on {', '.join(SPARE_TIED_PINS)}" + (f"; not: {', '.join(loose[:5])}" if loose else ""))
+        check.figure("spare flops outside the chains with SI and SE tied low",
+                     f"{len(spares - seen) - len({p.split('/')[0] for p in loose})} of {len(spares - seen)}",
+                     not loose, "all" + (f"; not: {', '.join(loose[:5])}" if loose else ""))
     enable = design.pin_net.get(("PIN", "scan_en"))
     reached_enable = 0
     frontier, visited = [enable], set()
@@ -631,18 +633,20 @@ def check_chains(check, design, settings, chains_report):
         for inst, pin in design.loads(current):
             if inst == "PIN":
                 continue
-            if pin == "SE" and design.components[inst]["master"] == scan_cell:
+            if pin == "SE" and design.components[inst]["master"] == scan_cell \
+                    and (inst not in spares or inst in seen):
                 reached_enable += 1
             elif design.kind(inst) == "logic" and len(design.inputs(inst)) == 1 and design.output(inst):
                 frontier.append(design.pin_net[(inst, design.output(inst))])
-    check.figure("scan enables driven from scan_en, spare flops aside", f"{reached_enable} of {len(scan_flops - spares)}",
-                 reached_enable == len(scan_flops - spares), "all")
+    chained = len(scan_flops - (spares - seen))
+    check.figure("scan enables driven from scan_en, unused spare flops aside", f"{reached_enable} of {chained}",
+                 reached_enable == chained, "all")
 
     recorded = read_chains_report(chains_report)
     by_clock = collections.defaultdict(list)
     for index, chain in enumerate(traced):
         members = chain["members"]
-        by_clock[chain["clock"]].append(len(members))
+        by_clock[chain["clock"]].append(len([m for m in members if not plain(m).startswith(SPARE_PREFIX)]))
         clocks = ", ".join(f"{c or 'none'} {n}" for c, n in chain["clocks"].items())
         good = not chain["fault"] and chain["ending"] == f"scan_out[{index}]" \
             and set(chain["clocks"]) == {chain["clock"]}
@@ -662,7 +666,7 @@ def check_chains(check, design, settings, chains_report):
                      "as traced: clock, length, inversion, first and last flop")
     for clock, lengths in by_clock.items():
         mean = sum(lengths) / len(lengths)
-        check.figure(f"chain lengths on {clock}", " ".join(map(str, lengths)) + f" (mean {mean:.1f})",
+        check.figure(f"chain lengths on {clock}, spare flops aside", " ".join(map(str, lengths)) + f" (mean {mean:.1f})",
                      all(abs(n - mean) <= 1.0 for n in lengths), "within 1 flop of the mean")
 
 

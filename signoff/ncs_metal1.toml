@@ -113,7 +113,11 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 figure = "power_mw"
 max = 56
 
-# Metal ECO size, as derived in the plan's section on the revision field
+# Metal ECO size, as derived in the plan's section Metal ECO for release
+# 1.3: no cell added, and the 23 nets that the seven spares touch (three
+# decodes, rpt_push's and push_result's nets, four old next states, three new
+# select nets, four new D nets, the tie nets whose pins move) with a few
+# neighbours that the router lays again
 [[goal]]
 figure = "cells_added"
 max = 0

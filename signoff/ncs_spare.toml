@@ -10,12 +10,12 @@ def = "build/spare/final/ncs.def"
 gds = "build/spare/final/ncs.gds"
 
 # The start is release 1.2's routed layout as make rebuilds it. Spare flops
-# join clock leaves and scan chains, so the spares are the exceptions.
+# join clock leaves, so the spares are the exceptions of the tree too.
 [frozen]
 start = "build/eco1/final/ncs.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_*"]
-reason = "spare cells and their tie nets are added, and spare flops join clock leaves and scan chains"
+reason = "spare cells and their tie nets are added, and spare flops join clock leaves"
 
 [[mode]]
 name = "func"
@@ -115,15 +115,16 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 figure = "power_mw"
 max = 56
 
-# Spare cells, as derived in the plan's section on spare cells: 18 clusters
-# of 15 gates, a flop on each clock that they reach, two tie-highs and a
-# tie-low for each 16 inputs, and two reserve sets of 38 gates and two flops
-# (470 cells), and the 120 tie and clock leaf nets that they join with up to
-# half as many neighbours that the router lays again
+# Spare cells, as derived in the plan's section on spare cells: a base set of
+# 15 gates for each 100 control points that a cluster reaches (21 sets in 18
+# clusters), two reserve sets of 44 gates and three flops, a flop on each
+# clock that a cluster reaches, two tie-highs a cluster and a tie-low for each
+# 16 inputs (539 cells); and the 128 tie and clock leaf nets that they join,
+# with up to half as many neighbours that the router lays again
 [[goal]]
 figure = "cells_added"
-max = 470
+max = 539
 
 [[goal]]
 figure = "nets_rerouted"
-max = 180
+max = 192
