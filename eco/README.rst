@@ -39,3 +39,50 @@ Target                  Does
 
 A patch that no longer applies stops ``eco-sources``, and every later target
 with it.
+
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into release 1.2's routed database, which makes
+the tape-out database, and adds the revision field of the sequencer's STATUS
+body as a metal-only ECO on those spares. The plan's sections Spare cells and
+Metal ECO for release 1.3 give the design. The RTL and bench changes are a
+second set of patches, which make applies to copies of release 1.2's patched
+files in ``build/metal1``.
+
+==========================  ================================================================
+File                        Contents
+==========================  ================================================================
+``metal1/rtl.patch``        ``REVISION`` in ``ncs_pkg`` and bits [9:6] of the STATUS body
+``metal1/tb.patch``         the sign-off bench's STATUS checks read the field
+``metal1/design.json``      the design description of the twice-patched sources
+``release-1.2.sha256``      checksum of release 1.2's final DEF, which the spare stage
+                            needs
+``tape-out.sha256``         checksum of the tape-out database's final DEF, which the metal
+                            ECO needs
+``release13.mk``            make rules of both stages and their checks
+==========================  ================================================================
+
+==========================  ================================================================
+Target                      Does
+==========================  ================================================================
+``metal1-sources``          twice-patched copies in ``build/metal1/rtl`` and ``build/metal1/tb``
+``metal1-bench``            the twice-patched bench on the twice-patched RTL, all runs
+``metal1-function``         sign-off's lock, design, bench, coverage and mutants checks of
+                            ``signoff/ncs_metal1.toml``
+``spare-final``             checksum gate, spare stage (``flow/spare_insert.tcl``), the
+                            flow's post-route ECO and finish stages, GDS, clock and SLVT
+                            checks, in ``build/spare``
+``metal1-final``            checksum gate, metal ECO (``flow/metal_eco.tcl``), finish stage,
+                            GDS, clock and SLVT checks, in ``build/metal1``
+``spare-signoff``           equivalence with release 1.2's patched RTL, floorplan and scan,
+                            scan shift and reset checks, then ``signoff/ncs_spare.toml``
+``metal1-signoff``          the same with the twice-patched RTL and ``signoff/ncs_metal1.toml``
+``views``                   hand-off views of release 1.3 in ``build/metal1/views``
+``views-1.2``               release 1.2's views, in ``build/eco1/views``
+==========================  ================================================================
+
+When a stage's checksum does not match, the stage stops before it changes
+anything. A release 1.2 DEF rebuilt with a different checksum means that the
+flow or a tool changed the released layout, and that must be explained before
+a spare is placed.
