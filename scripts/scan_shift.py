@@ -37,6 +37,9 @@ import gate_cells  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CHAIN_CLOCKS = {**{chain: "clk" for chain in range(7)}, 7: "fab_clk"}
 SCAN_CELL = "SDFHx1_ASAP7_75t_L"
+# Spare flops of the tape-out database stay out of the chains until a metal
+# change joins one; the floorplan check asks their scan pins tied low.
+SPARE_PREFIX = "spare_"
 SIM_LIMIT_S = 600
 TOP = "scan_shift_tb"
 SHIFT_PERIOD_NS = 10
@@ -134,10 +137,11 @@ def check_order(text, chains, netlist_text):
         raise CheckError(f"chain order names {len(unknown)} flops that are not scan flops "
                          f"of the netlist, such as {sorted(unknown)[0]}")
     unchained = scan_flops - set(ordered)
-    if unchained:
-        raise CheckError(f"{len(unchained)} scan flops of the netlist are in no chain, "
-                         f"such as {sorted(unchained)[0]}")
-    return len(ordered)
+    spares = {name for name in unchained if name.startswith(SPARE_PREFIX)}
+    if unchained - spares:
+        raise CheckError(f"{len(unchained - spares)} scan flops of the netlist are in no chain, "
+                         f"such as {sorted(unchained - spares)[0]}")
+    return len(ordered), len(spares)
 
 
 # Streams
@@ -309,10 +313,11 @@ def main():
             raise CheckError("the simulator command needs {files} and {top}")
         netlist_text = read_file(netlist, "netlist")
         chains = parse_report(read_file(report, "chain report"))
-        flops = check_order(read_file(order, "chain order"), chains, netlist_text)
+        flops, spares = check_order(read_file(order, "chain order"), chains, netlist_text)
         if not re.search(r"^\s*output\s+\[7:0\]\s+scan_out\s*;", netlist_text, flags=re.M):
             raise CheckError(f"{netlist} has no output [7:0] scan_out")
-        print(f"scan_shift: {netlist}, {report}: 8 chains, {flops} flops, order as reported")
+        print(f"scan_shift: {netlist}, {report}: 8 chains, {flops} flops, order as reported"
+              + (f"; {spares} spare flops outside the chains" if spares else ""))
 
         # bench, cell models and file list
         args.out.mkdir(parents=True, exist_ok=True)
