@@ -7,14 +7,16 @@ south edges, and timing models at the slow and fast corners. The top places it,
 straps its supply, wires its pins from outside, and clocks it with a tree
 balanced to the block's clock arrival at the registers that the port budgets
 count from (see Timing models). The behaviour at the ports is given in the
-interface specification. This page describes release 1.2, an ECO on release
-1.1's layout that adds the command ABORT (see Aborting a window). Its figures
-are from the recorded sign-off run of the ECO's layout (run record
-2026-12-20-abort-eco) and from the release run on a clean checkout and the
-views that ``make views`` wrote there (run record 2026-12-20-release-1.2). Release 1.2
-has the ports, pins, outline, supply pins and clock tree of release 1.1, and
-the same power on the workload (47.95 mW). The reference registers of its models
-changed, with the mean clock arrivals within 0.5 ps of release 1.1's (see
+interface specification. This page describes release 1.3: the tape-out
+database, which is release 1.2's routed layout with spare cells added (see
+Spare cells), and a metal-only change on it that adds a revision field to the
+STATUS packet (see Revision). Release 1.2 had added the command ABORT (see
+Aborting a window). The figures are from the recorded sign-off runs of both
+release 1.3 layouts and from ``make views`` on the metal ECO's layout (run
+record 2026-12-20-release-1.3). Release 1.3 has the ports, pins, outline,
+supply pins and clock tree of release 1.2, 47.99 mW on the workload against
+47.95 mW, and a static drop of 0.47%. The reference registers of its models
+changed, with the mean clock arrivals within 1.1 ps of release 1.2's (see
 Timing models).
 
 Outline
@@ -26,7 +28,8 @@ Figure                         Value
 Die                            216.216 x 154.440 um (33,392 um2), origin at
                                the lower left corner
 Core                           211.896 x 150.120 um, 2.16 um inside the die
-Cells, utilization             62,575 placed cells, 49.8% of the core
+Cells, utilization             63,114 placed cells (539 of them spares),
+                               50.0% of the core
 Macros inside                  eight ``fakeram_256x64`` along the north and
                                south edges, two ``fakeram7_256x32`` at the
                                east edge
@@ -61,16 +64,16 @@ also take vias from top M9 straps that cross them between the block's own M9
 straps.
 
 The limit on static drop is 3% of the supply on each rail, and it is shared
-between the levels. The block's own drop, fed along its M9 pins, is 0.46%.
+between the levels. The block's own drop, fed along its M9 pins, is 0.47%.
 The plan keeps 1% for the block, so the top's grid must bring the supply to
 the block's M9 pins with no more than 2% of drop (14 mV at 0.7 V).
 
 ================================================  ======================
 Figure                                            Value
 ================================================  ======================
-Power on the workload                             47.9 mW
+Power on the workload                             47.99 mW
 Of it, the ten macros                             28.8 mW
-Block's own static drop, fed along its M9 pins    0.46% (3.2 mV)
+Block's own static drop, fed along its M9 pins    0.47% (3.3 mV)
 Kept for the block                                1%
 Left for the top's grid                           2%
 Limit on each rail, block and top together        3%
@@ -132,8 +135,8 @@ them so. Every crossing between them lies inside the block.
 ===========  ===========  ==================  ==================  =====================
 Clock        Frequency    Insertion at SS     Insertion at FF     Skew at SS and FF
 ===========  ===========  ==================  ==================  =====================
-``clk``      1.125 GHz    246.0 ps            150.9 ps            23.3 and 17.3 ps
-``fab_clk``  500 MHz      85.8 ps             49.9 ps             2.1 and 2.2 ps
+``clk``      1.125 GHz    246.0 ps            151.0 ps            23.3 and 17.3 ps
+``fab_clk``  500 MHz      86.6 ps             50.4 ps             2.9 and 2.6 ps
 ===========  ===========  ==================  ==================  =====================
 
 The insertion of ``clk`` is taken to the latest sink, and its skew over every
@@ -191,7 +194,9 @@ Chain   Clock        Flops   ``scan_out`` against
 ======  ===========  ======  ============================
 
 Release 1.2's three new registers lengthened chains 4, 5 and 6 by a flop each
-(in release 1.1 they held 1,465 flops and inverted).
+(in release 1.1 they held 1,465 flops and inverted). The spare flops of
+release 1.3 are in no chain and hold 0 in shift, so the tester's patterns are
+those of release 1.2.
 
 Aborting a window
 -----------------
@@ -218,20 +223,72 @@ end of a measurement gap:
   flags of the next ACK may include a cut whose ACK the reset discarded.
 
 Releases 1.0 and 1.1 reject type 0x05 as a bad command, with a STATUS packet
-that has bit [0] set, so firmware can tell the releases apart by sending an
-ABORT while idle.
+that has bit [0] set. From release 1.3 on, firmware reads the release from the
+STATUS body instead (see Revision).
+
+Revision
+--------
+
+From release 1.3 bits [9:6] of the sequencer's STATUS body carry the revision:
+3 in release 1.3, and zero in releases 1.0 to 1.2. The interface
+specification, section Revision, gives the rule. Firmware sends STATUS once
+after reset and reads the field. A nonzero value names the release. Zero means
+release 1.2 or earlier, and an ABORT sent while idle then tells release 1.2
+(an ACK) from 1.0 and 1.1 (a STATUS with bit [0] set). A STATUS body that a
+main-domain reset cut is padded with zero, so firmware that sees the link's
+STATUS with bit [2] set after it asks again. The ACK and the link's STATUS
+carry no revision. Each bit of the field comes from a tie connection in the
+metal layers, so a later metal revision sends a new value.
+
+Spare cells
+-----------
+
+The layout that goes to masks carries 539 spare cells for metal-only fixes,
+in 18 clusters spread so that every register of the sequencer, the capture
+and the link (FIFO words aside), every narrow register of the peak and
+secondary searches, and every clock gate lies within 15 um of one (plan,
+section Spare cells). They belong to the block and can't be reached through
+its pins, so the top's own metal ECOs use the top's spares, and a fix inside
+the block comes as a new release of the block. The abstract closes M1 to M7
+over the core, so the top routes nothing over the spares either.
+
+=======================  ==========================================================
+Kind                     Count
+=======================  ==========================================================
+Gates (SLVT)             403: 67 AO21, 64 INV, 37 AND2, 25 NOR2, 23 each of BUF,
+                         NAND2, OR2, AO22, OA21, XOR2 and XNOR2, 21 AOI21, 14 AND4,
+                         6 AO32, 4 AND3, 4 OR3
+Flops                    26 ``SDFHx1``, each on a clock leaf beside a register, out
+                         of the scan chains with D, SI and SE tied low
+Ties                     36 tie-high, each on input B of an XOR2 or XNOR2, which
+                         then serve as an inverter and a buffer, and 74 tie-low on
+                         every other input
+=======================  ==========================================================
+
+Two reserve clusters hold a change of release 1.2's size (63 gates, three
+flops): one in the sequencer at (94, 118) um with three free-running ``clk``
+flops, one in the link at (106, 146) um with three ``fab_clk`` flops. Release
+1.3's revision field took seven of the spares (five gates near the field's
+registers at (59 to 71, 98 to 102) um and two near the sequencer's decodes).
 
 Views
 -----
 
-``make views`` writes the views from the ECO's routed database into
-``build/eco1/views`` and checks them against the ports of the RTL top. The
+``make views`` writes the views from the metal ECO's routed database into
+``build/metal1/views`` and checks them against the ports of the RTL top. The
 check report and the constraints that the models were written from are in
-``build/eco1/views_work``. The ECO of release 1.2 changed no port, pin, outline
-or supply pin, so the abstract (``ncs.lef``) and the pin file are equal to
-release 1.1's byte for byte. The timing models, the netlist, the SPEF and the
-GDS changed with the new cells, and the standalone constraints name another
-reference register for each clock (see Timing models).
+``build/metal1/views_work``. Neither the spare cells nor the metal ECO changed
+a port, pin, outline or supply pin, so the abstract (``ncs.lef``) and the pin
+file are equal to release 1.2's (and 1.1's) byte for byte. The timing models,
+the netlist, the SPEF and the GDS changed, and the standalone constraints name
+another reference register for each clock (see Timing models).
+
+Against release 1.2, the GDS of release 1.3 differs in its base layers, where
+the spare cells and the refilled rows are, and in M1 to M7. Against the
+tape-out database the metal ECO differs in M2 to M7 and V1 to V6 only, and in
+no base layer and no M1 area (``scripts/gds_layers.py``, run record
+2026-12-20-spare-cells). A top that received release 1.2's GDS takes release
+1.3's whole.
 
 ====================================  ====================================================
 File                                  Contents
@@ -284,27 +341,27 @@ top's registers, with the early and late arrival at the block's reference
 register as its latency. These are the figures that the top balances its tree
 to, measured with the board's buffer on the clock port. They are lower than the
 insertion in the table under Clocks, which is taken to the latest sink. The
-figures in this section come from ``make views`` on the ECO's layout of
-release 1.2, on the clean checkout of run record 2026-12-20-release-1.2. The
-views pick as reference the register whose arrival lies nearest the mean, and
-the ECO's new sinks moved the means by a fraction of a picosecond, so both
-clocks have another reference register than in release 1.1:
-``u_corr.g_sector[2].row_sum[51]`` for ``clk`` and
-``u_link.u_rpt_fifo.rd_data[6]`` for ``fab_clk``. The mean arrivals moved by
-+0.1 ps at SS and +0.5 ps at FF for ``clk``, and by 0.0 and +0.1 ps for
-``fab_clk``, which a top balanced to release 1.1 can take as they are.
+figures in this section come from ``make views`` on the metal ECO's layout of
+release 1.3 (run record 2026-12-20-release-1.3). The views pick as reference
+the register whose arrival lies nearest the mean, and the spare flops' clock
+pins moved the means by about a picosecond, so both clocks have another
+reference register than in release 1.2: ``u_aligner.bcast_sum[72]`` for
+``clk`` and ``u_link.u_cmd_fifo.store[2][4]`` for ``fab_clk``. Against release
+1.2 the mean arrivals moved by 0.0 ps at SS and -1.1 ps at FF for ``clk``, and
+by +0.2 and -0.4 ps for ``fab_clk``, which a top balanced to release 1.2 can
+take as they are.
 
 ===========  ==============================  ==============================
 Clock        SS early, late (mean)           FF early, late (mean)
 ===========  ==============================  ==============================
-``clk``      208.8, 250.8 ps (229.8 ps)      126.6, 149.0 ps (137.8 ps)
-``fab_clk``  76.5, 93.5 ps (85.0 ps)         45.0, 53.5 ps (49.3 ps)
+``clk``      209.6, 250.1 ps (229.8 ps)      125.9, 147.4 ps (136.7 ps)
+``fab_clk``  76.7, 93.7 ps (85.2 ps)         44.7, 53.1 ps (48.9 ps)
 ===========  ==============================  ==============================
 
-The inputs agreed within 2.0 ps. The largest differences are at ``cmd_valid``
-(setup, 1.8 ps lower in the model at SS) and ``scan_in[3]`` (setup 2.0 ps
-lower and hold 1.6 ps higher at FF, and hold 1.6 ps higher at SS), so the
-model is optimistic in hold there by up to 1.6 ps. We take this to come from the model's tables, which are
+The inputs agreed within 1.9 ps. The largest differences are at ``cmd_valid``
+(setup, 1.8 ps lower in the model at SS) and ``scan_in[3]`` (setup 1.9 ps
+lower and hold 1.7 ps higher at FF, and hold 1.6 ps higher at SS), so the
+model is optimistic in hold there by up to 1.7 ps. We take this to come from the model's tables, which are
 written with an ideal ramp at each port, while the block's port drives its
 routed net through the board's buffer, so that the edges drift apart along a
 path with slow edges. In release 1.0 the largest was 2.6 ps, at
@@ -312,11 +369,11 @@ path with slow edges. In release 1.0 the largest was 2.6 ps, at
 
 Every output was pessimistic in the model by the pessimism removal that the
 block credits between its reference register and the register that drives the
-output, 8.9 to 23.6 ps at SS and 4.2 to 12.3 ps at FF (``scan_out[1]`` the
+output, 8.9 to 16.6 ps at SS and 4.2 to 9.0 ps at FF (``smp_ready`` the
 largest). The model shares no clock path with the top's registers, so the top
 can't credit it. The check sets that credit aside, and the outputs then
 agreed within 0.5 ps. Its tolerance of 3 ps lies above the
-inputs' 2.0 ps and below the drive delay of the buffer on a clock port, 5.2 to
+inputs' 1.9 ps and below the drive delay of the buffer on a clock port, 5.2 to
 8.3 ps at SS and 3.1 to 4.5 ps at FF (measured on the layout of run record
 2026-12-20-second-review), which is what a model that counts the clock port's
 driving cell into every arc is off by. A model written with
@@ -329,9 +386,9 @@ check tells a sound model from one off by a clock driver, and no finer.
 The port resets are not compared. The block bounds them at 800 ps without
 clock latency, but the model's setup arcs for ``rst_n`` and ``fab_rst_n``
 already have the tree to the synchronizers taken off, so under the same bound
-the model shows up to 64.0 ps more slack than the block at SS and 38.8 ps
+the model shows up to 65.0 ps more slack than the block at SS and 39.2 ps
 more at FF. When the top times its reset paths through the models, it must
-therefore bound them at 736 ps at SS and 761 ps at FF in place of 800 ps
-(711 and 744 ps for release 1.0).
+therefore bound them at 735 ps at SS and 760 ps at FF in place of 800 ps
+(736 and 761 ps for releases 1.1 and 1.2, 711 and 744 ps for release 1.0).
 The clock ports have no budget of their own, ``scan_en`` and ``test_mode``
 are held low, and the models, written in operation, are not checked in shift.

@@ -548,24 +548,24 @@ would before the next pass, so ``pass`` and ``srch_set`` keep their logic.
 The sequencer's state codes are those of the RTL's enumeration (``S_IDLE`` 0,
 ``S_EXEC`` 2, ``S_CAPTURE`` 4, ``S_PUSH`` 9), and ``K_ABORT`` is 5.
 
-=========================  =====  =====================================================
-Register                   Bits   New next state
-=========================  =====  =====================================================
-``u_seq.state``            4      ``S_IDLE`` on a cut (capture, or the last word of a
-                                  RESULT with more passes due and ABORT at the head)
-``u_seq.srch_start``       1      low on a cut
-``u_seq.kind``             [0]    ``K_ABORT`` for an ABORT header taken in ``S_IDLE``
+=========================  =======  =====================================================
+Register                   Bits     New next state
+=========================  =======  =====================================================
+``u_seq.state``            4        ``S_IDLE`` on a cut (capture, or the last word of a
+                                    RESULT with more passes due and ABORT at the head)
+``u_seq.srch_start``       1        low on a cut
+``u_seq.kind``             [0]      ``K_ABORT`` for an ABORT header taken in ``S_IDLE``
                            [2]
-``u_seq.status_bad``       1      kept when ``K_ABORT`` executes
-``u_seq.rpt_word``         [0]    ``cap_cut`` in the ACK's body
-                           [1]    ``win_cut`` in the ACK's body
-                           [26:24] type 0x84 in place of 0x83 in the ACK's header
-``u_capture.smp_ready``    1      low when the capture is cut
-``u_seq.cap_cut``          1      new: set by a capture cut, cleared once an ACK's body
-                                  has entered the report FIFO, or by a START
-``u_seq.win_cut``          1      new: set by a window cut, cleared likewise
-``u_seq.ack_pushed``       1      new: an ACK's body was pushed in the last cycle
-=========================  =====  =====================================================
+``u_seq.status_bad``       1        kept when ``K_ABORT`` executes
+``u_seq.rpt_word``         [0]      ``cap_cut`` in the ACK's body
+                           [1]      ``win_cut`` in the ACK's body
+                           [26:24]  type 0x84 in place of 0x83 in the ACK's header
+``u_capture.smp_ready``    1        low when the capture is cut
+``u_seq.cap_cut``          1        new: set by a capture cut, cleared once an ACK's body
+                                    has entered the report FIFO, or by a START
+``u_seq.win_cut``          1        new: set by a window cut, cleared likewise
+``u_seq.ack_pushed``       1        new: an ACK's body was pushed in the last cycle
+=========================  =======  =====================================================
 
 The patch reads the registers from their ``QN`` pins (every flop of the block
 is an SDFH or a DFFHQN), the command FIFO's head from

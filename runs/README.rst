@@ -5,7 +5,8 @@ One row for each run that reached a stage worth recording. WNS is setup at SS
 in ``func`` and hold the worst at any corner, both by sign-off where the run
 reached it. Hold, overflow and DRC are blank where the run stopped before
 them, and (f) marks the flow's own timing where no sign-off timed that layout.
-Each record gives the commit.
+Each record gives the commit. The release 1.3 row gives the metal ECO's
+layout; its tape-out database signed off at +51.9 ps with the same hold.
 
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 Record                      Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2, cells/macros)
@@ -25,6 +26,8 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-release-1.1      release     +63.6      0        +7.5      0         0      9,445 / 6,320
 2026-12-20-abort-eco        ECO         +51.8      0        +7.5      0         0      9,451 / 6,320
 2026-12-20-release-1.2      release     +51.9      0        +7.5      0         0      9,451 / 6,320
+2026-12-20-spare-cells      ECO         +40.3 (f)  0        +6.2 (f)  0         0      9,504 / 6,320
+2026-12-20-release-1.3      sign-off    +51.5      0        +7.5      0         0      9,504 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:

@@ -27,3 +27,31 @@ ncs_eco1,setup_slack_ns,0.051843
 ncs_eco1,synth_cells,58338
 ncs_eco1,timed_endpoints,44154
 ncs_eco1,wire_length_um,436305
+ncs_metal1,bench_pass_cycles,19255
+ncs_metal1,cell_area_um2,9503.7
+ncs_metal1,core_area_um2,31809.8
+ncs_metal1,die_area_um2,33392.4
+ncs_metal1,excepted_endpoints,4298
+ncs_metal1,exceptions,10
+ncs_metal1,hold_slack_ns,0.007515
+ncs_metal1,max_delays_ns,0.8
+ncs_metal1,period_ns,0.8889
+ncs_metal1,power_mw,47.9916
+ncs_metal1,setup_slack_ns,0.051549
+ncs_metal1,synth_cells,58187
+ncs_metal1,timed_endpoints,44156
+ncs_metal1,wire_length_um,437192
+ncs_spare,bench_pass_cycles,19255
+ncs_spare,cell_area_um2,9503.7
+ncs_spare,core_area_um2,31809.8
+ncs_spare,die_area_um2,33392.4
+ncs_spare,excepted_endpoints,4294
+ncs_spare,exceptions,10
+ncs_spare,hold_slack_ns,0.007515
+ncs_spare,max_delays_ns,0.8
+ncs_spare,period_ns,0.8889
+ncs_spare,power_mw,47.9914
+ncs_spare,setup_slack_ns,0.051894
+ncs_spare,synth_cells,58338
+ncs_spare,timed_endpoints,44154
+ncs_spare,wire_length_um,437043

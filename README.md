@@ -16,74 +16,76 @@ cells (run 2026-12-20-clock-gates).
 
 ## Status
 
-**Release 1.2, signed off.** Release 1.2 adds the command ABORT, which ends a
-capture at once or a window after its running pass, leaves the searcher idle
-and configured, and is answered by an ACK that says what was cut (interface,
-section Abort; integration notes, Aborting a window). Release 1.1 had been
-handed off, so the change was made as an ECO on its routed database. The RTL
-and bench changes are patches in `eco/` that make applies to copies of the
-frozen release 1.1 sources, and a scripted stage adds 63 patch cells and three
-scan flops to release 1.1's routed layout with its placement, pins, outline
-and clock tree kept (plan, section ECO for release 1.2). Its own sign-off
-configuration, `signoff/ncs_eco1.toml`, proves the ECO's netlist equal to the
-patched RTL synthesized afresh and holds the layout to release 1.1's start.
-The review of the change is DR-30 to DR-38 in the design review table.
+**Release 1.3, signed off.** Release 1.2's logic goes to masks with the modem,
+so release 1.3 makes the database that goes to masks, the tape-out database:
+release 1.2's routed layout, rebuilt from the committed sources with the
+release build's checksum, with 539 spare cells added by a scripted stage
+(plan, section Spare cells). Eighteen clusters of SLVT gates, tie cells and
+scan flops lie within 15 um of every control register and clock gate, and two
+reserve sets beside the sequencer and the link hold a change of release 1.2's
+size. The release then proves the path with the first metal-only change, a
+revision field in bits [9:6] of the sequencer's STATUS body (3 in release 1.3,
+zero before; interface, section Revision), made on seven spares by moving
+their pins from tie nets to logic nets, with no cell added, moved or resized
+(plan, section Metal ECO for release 1.3). The RTL and bench changes are a
+second patch set in `eco/metal1/`, which make applies after release 1.2's.
+Each layout has its own sign-off configuration: `signoff/ncs_spare.toml`
+proves the tape-out database equal to release 1.2's patched RTL and holds it to
+release 1.2's layout with only the spares as exceptions, and
+`signoff/ncs_metal1.toml` proves the metal ECO equal to the twice-patched RTL
+and keeps the base layers, clock tree, pins and outline of the tape-out
+database with no exception. The review of both is DR-39 to DR-47 in the design
+review table.
 
-A whole `signoff run --record` of the ECO's layout, built from commit 23fb985,
-gave SIGNOFF PASS with 29 checks, the frozen check among them, and the goals
-met (pass cycles, die area, at most 56 mW, and the ECO's size bounds). The
-figures below come from that run (run record 2026-12-20-abort-eco). In that
-build the ECO's timing step also used one cell that the flow bars; the
-release's build honours the list, and its figures are in run record
-2026-12-20-release-1.2. Release 1.2 is commit 864dfd4 (tag v1.2). Its clean
-checkout gave SIGNOFF PASS for both configurations with `make signoff`, lock
-and record included, its views passed their checks with `make views`, and
-`signoff run --release` passed on that build (run record
-2026-12-20-release-1.2). Later commits hold that record and the views'
-figures in the integration notes. Release 1.1 is commit 739d1b7 (tag v1.1) and
-release 1.0 commit 9cf01dc (tag v1.0), and both stay buildable from their
-tags. `make signoff` signs off both release 1.1's layout (`signoff/ncs.toml`)
-and the ECO on it (`signoff/ncs_eco1.toml`). `signoff/pending` is empty.
+Whole `signoff run --record` runs of both layouts, built from commit 2e46209
+(the release's layout sources), gave SIGNOFF PASS, with the frozen check, the
+goals and equivalence passing on both (run record 2026-12-20-release-1.3); the
+figures below come from them. `make signoff` now signs off these two
+configurations; release 1.1 and its ECO, release 1.2, are signed off by `make
+signoff-1.2` and from their tags, v1.1 (commit 739d1b7) and v1.2 (commit
+864dfd4). Release 1.0 is commit 9cf01dc (tag v1.0). `signoff/pending` is
+empty.
 
-Closed: specification with ABORT, review table, model and cases, RTL at
-LAGS 4 with the ABORT patch, bench and its patch, unit benches, coverage,
-mutants, constraints in both modes, floorplan, power grid, scan, placement,
-clock tree with its gates, routing, the functional ECO, GDS, hand-off views
-with their timing-model check, the power goal and the whole sign-off of both
+Closed: specification with ABORT and the revision field, review table, model
+and cases, RTL at LAGS 4 with both patch sets, bench and its patches, unit
+benches, coverage, mutants, constraints in both modes, floorplan, power grid,
+scan, placement, clock tree with its gates, routing, the functional ECO of
+release 1.2, the spare cells and the metal ECO, GDS, hand-off views with their
+timing-model check, the power goal and the whole sign-off of both release 1.3
 configurations. Open: nothing is listed. What remains an estimate is named
 below the table.
 
-| Target (specification) | Limit | Release 1.1 | Release 1.2 (ECO) |
+| Target (specification) | Limit | Release 1.2 | Release 1.3 (tape-out database and metal ECO) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +63.6 ps worst setup slack | +51.8 ps worst setup slack (sign-off, extracted) |
-| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF) | +7.5 ps worst (FF), +23.7 ps at SS |
-| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | met in both modes |
-| Scan shift | 100 MHz | +149.7 ps setup at SS; 8 chains shift intact | +133.7 ps setup at SS; 8 chains shift intact |
+| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +51.8 ps worst setup slack | +51.9 ps tape-out database, +51.5 ps metal ECO (sign-off, extracted) |
+| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF), +23.7 ps at SS | +7.5 ps worst (FF), +24.0 ps at SS, on both |
+| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | met in both modes, both layouts |
+| Scan shift | 100 MHz | +133.7 ps setup at SS; 8 chains shift intact | +133.7 ps setup at SS; 8 chains shift intact, 26 spare flops outside them |
 | Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | 19,255 cycles |
-| Results against the model | bit-exact | exact in 10 runs | exact in 12 runs (with the ABORT runs), RTL and both netlists |
-| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (150.9 and 17.3 ps at FF) | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros |
-| Power on the workload | none; project goal at most 56 mW | 47.9 mW | 47.95 mW (28.8 mW macros, 9.2 registers, 2.8 clock tree) |
+| Results against the model | bit-exact | exact in 12 runs, RTL and both netlists | exact in 12 runs with the revision read in every STATUS, RTL and both netlists |
+| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF) | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros and spares |
+| Power on the workload | none; project goal at most 56 mW | 47.95 mW | 47.99 mW on both (28.8 mW macros) |
 | Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | the same, start layout kept |
-| Cells | about 50,000 placed | 57,841 synthesized, 62,509 placed | 58,338 synthesized afresh, 62,575 placed (66 added, 3 swapped to a faster flavour, none moved) |
-| SLVT share | at most 32% | 7.5% of placed cells | 7.6% |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 used, nothing above M7; 142 nets rerouted |
-| Static IR drop | 3% a rail | 0.46% | 0.47%; 1% kept for the block, 2% left to the top |
-| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean | 0 violations; LVS clean with the macros as black boxes |
-| Equivalence | final netlist equal to its reference | equal to the RTL | equal to the patched RTL synthesized afresh |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0%, 98.7%; 27 of 30, 15 of 20 | 99.1%, 98.9%; 27 of 30, 15 of 20 (patched RTL and bench) |
+| Cells | about 50,000 placed | 58,338 synthesized afresh, 62,575 placed | 63,114 placed (539 spares added, none moved); metal ECO: none added, moved or resized, 7 spares used |
+| SLVT share | at most 32% | 7.6% | 8.1% of placed cells |
+| Signal layers | M1 to M7 | M2 to M7; 142 nets rerouted | M2 to M7 used; 157 nets rerouted for the spares, 25 by the metal ECO, which changed M2 to M7 and V1 to V6 and no base layer |
+| Static IR drop | 3% a rail | 0.47% | 0.47% on both; 1% kept for the block, 2% left to the top |
+| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean | 0 violations; LVS clean with the macros as black boxes, both layouts |
+| Equivalence | final netlist equal to its reference | equal to the patched RTL synthesized afresh | tape-out database equal to release 1.2's patched RTL; metal ECO equal to the twice-patched RTL, both synthesized afresh |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 98.9%; 27 of 30, 15 of 20 | 99.1%, 98.9%; 27 of 30, 15 of 20 (twice-patched RTL and bench) |
 
-The release 1.1 column is from run record 2026-12-20-clock-gates, the release
-1.2 column from run record 2026-12-20-abort-eco. Timing through the fakeram
+The release 1.2 column is from run record 2026-12-20-abort-eco, the release
+1.3 column from run record 2026-12-20-release-1.3. Timing through the fakeram
 macros rests on their typical-only views with a 10% derate, so those paths
 are estimates. The kit has no layout of the macros, so DRC and LVS take them
 as black boxes. The power check adds the macros' stated power to what their
 views give, so power and drop are estimates taken at more than the stated
-macro power. The eight surviving mutants are release 1.1's, in units that the
-ECO did not touch (run record 2026-12-20-abort-eco). The timing-model check
-holds both models of release 1.2 within its 3 ps tolerance (integration notes,
-Timing models), and the earliest clock-to-output of the models, which the top's
-hold budget on the report link uses, is traced back to release 1.0 in run
-record 2026-12-20-clock-to-output.
+macro power. The eight surviving mutants are release 1.1's, in units that
+neither ECO touched. The timing-model check holds both models of release 1.3
+within its 3 ps tolerance (integration notes, Timing models), and the earliest
+clock-to-output of the models, which the top's hold budget on the report link
+uses, is traced back to release 1.0 in run record
+2026-12-20-clock-to-output.
 
 ## Using the repository
 
@@ -93,26 +95,30 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's tests and checks the generated tables and cases, runs the
 unit testbenches and the sign-off function checks (bench, coverage, mutants)
-of both configurations, the ABORT unit bench, the bench from an
-all-ones start, synthesis, the layout flow through placement with its
+of release 1.1 and of release 1.3's twice-patched sources, the ABORT unit
+bench, the bench from an all-ones start, synthesis, the layout flow through placement with its
 floorplan and scan check, the equivalence check of the placed netlist against
 the RTL, and `signoff run --early` on the placed layout. It takes about 20
 minutes on 8 threads.
 
     make signoff
 
-runs outside CI. It rebuilds release 1.1's block from synthesis to GDS, runs
-the project's own checks (clock insertion and skew over every sink, SLVT
-share, outline, floorplan and scan targets, a scan shift through every chain,
-and a four-state reset check) and a whole `signoff run` in both modes. It then
-applies the ECO of release 1.2 to that routed database (`make eco-final`), and
-runs the same checks and a whole `signoff run` of `signoff/ncs_eco1.toml` on
-the result. It takes about 80 minutes. The scripts are described in
-`scripts/README.rst` and `flow/README.rst`, and the ECO in `eco/README.rst`.
+runs outside CI. It rebuilds release 1.1's block from synthesis to GDS, applies
+the ECO of release 1.2 to it, checks the result against release 1.2's
+checksum, adds the spare cells (`make spare-final`), checks the tape-out
+database against its checksum and makes the metal ECO on it (`make
+metal1-final`). On each of the last two layouts it runs the project's own
+checks (equivalence, clock insertion and skew over every sink, SLVT share,
+floorplan and scan targets, a scan shift through every chain, and a
+four-state reset check) and a whole `signoff run` of `signoff/ncs_spare.toml`
+and `signoff/ncs_metal1.toml`. It takes about 90 minutes. `make signoff-1.2`
+signs off release 1.1 and release 1.2 as before. The scripts are described in
+`scripts/README.rst` and `flow/README.rst`, and the ECOs in `eco/README.rst`.
 `make views` then writes the hand-off views (abstract LEF, Liberty at SS and
-FF, netlist, SPEF, SDC of both modes, GDS and the pin placement) of the ECO's
-layout into `build/eco1/views`, checks them against the RTL's ports, and holds
-each timing model to the routed block's own port slacks at its corner.
+FF, netlist, SPEF, SDC of both modes, GDS and the pin placement) of the metal
+ECO's layout into `build/metal1/views`, checks them against the RTL's ports,
+and holds each timing model to the routed block's own port slacks at its
+corner.
 `doc/integration.rst` tells the modem top how to use them.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
@@ -131,7 +137,7 @@ the committed files.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout scripts and their make rules |
 | `scripts/` | project checks, pictures, content stamps |
-| `signoff/` | sign-off configurations (release 1.1 and its ECO), locked limits, pending list |
-| `eco/` | release 1.2's patches to the frozen RTL and bench, the ECO's patch logic, unit bench and make rules |
+| `signoff/` | sign-off configurations (release 1.1, its ECO, the tape-out database and the metal ECO), locked limits, pending list |
+| `eco/` | release 1.2's and 1.3's patches to the frozen RTL and bench, release 1.2's patch logic and unit bench, the release checksums, make rules |
 | `tools/` | tool-specific scripts and make include |
 | `runs/` | run table and records |
