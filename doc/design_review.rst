@@ -631,3 +631,13 @@ was left undone.
        bounded by the spare stage alone.
      - the equivalence check of that stage's netlist against the RTL with the
        new REVISION; the floorplan check
+   * - DR-48
+     - The base and reserve sets hold AOI21 but no OAI21, although a fix in
+       inverted logic needs one as often as an AOI21 (found by reasoning on
+       the sets after the review). The sets follow release 1.2's patch, whose
+       synthesis took neither.
+     - low
+     - None in release 1.3, whose tape-out database is signed off: an OAI21 is
+       an OA21 and a spare inverter, at the cost of one gate and one leg. A
+       later revision of the spare sets adds OAI21.
+     - the plan, section Spare cells (What a fix needs)

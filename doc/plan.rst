@@ -646,7 +646,9 @@ of narrower ones, AO22 with an inverter stands in for a multiplexer, XOR and
 XNOR serve counters and compares, and buffers drive a long leg. The flops are
 the block's scan flop (SDFHx1), and the ties its tie cells. Gates are SLVT,
 because a metal change cannot swap a flavour later, and a fix rides on paths
-that were closed without it.
+that were closed without it. The sets hold AOI21 but no OAI21, because the
+patch's synthesis, free to use OAI21, took neither: an OAI21 must then be made
+of an OA21 and a spare inverter, one gate and one leg more (DR-48).
 
 ========================  ==============================================  ==========
 Set                       Gates                                           Flops

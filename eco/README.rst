@@ -82,6 +82,11 @@ Target                      Does
 ``views-1.2``               release 1.2's views, in ``build/eco1/views``
 ==========================  ================================================================
 
+Release 1.2's unit bench, ``unit/abort_tb.sv``, is built against release 1.2's
+patched sources only. Against the twice-patched RTL its expected STATUS bodies
+lack the revision, and ten of its checks fail there (a build of it in a
+scratch folder), so ``make eco-unit`` stays a check of release 1.2.
+
 When a stage's checksum does not match, the stage stops before it changes
 anything. A release 1.2 DEF rebuilt with a different checksum means that the
 flow or a tool changed the released layout, and that must be explained before
