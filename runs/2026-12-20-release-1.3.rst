@@ -107,3 +107,53 @@ release 1.2 to tape-out database   GCut, Active, LIG, LISD, V0, M1 to M7, V1 to 
 tape-out database to metal ECO     M2 to M7 and V1 to V6 (12 of 43); M1 has seven more
                                    shapes and no area of difference
 =================================  ==========================================================
+
+Clean checkout
+--------------
+
+A clean clone of the release commit 7be9d8b (tag ``v1.3``), beside the locked
+originals so that ``lock`` could compare, with ``build/`` linked to an empty
+folder under ``/var/cache``, ran three steps on 8 threads.
+
+``make signoff`` rebuilt release 1.1's block from synthesis to GDS, release
+1.2's ECO on it, the tape-out database and the metal ECO, ran the project's
+own checks on the last two and the whole sign-off of both configurations, in
+89 minutes. Both checksum gates passed, and every final DEF was byte-identical
+to the working build's (release 1.1 6c772ec5..., release 1.2 59e49ed3...,
+tape-out database 7f9caf9b..., metal ECO c24086ae...).
+
+.. code-block:: text
+
+   spare-start: build/eco1/final/ncs.def is release 1.2's
+   spare-apply: 539 spare cells in 18 clusters, 26 flops, 110 tie nets
+   metal1-start: build/spare/final/ncs.def is the tape-out database
+   eco-clock-check: ok    slow insertion  246.0 ps  (limit 350, aim 300)
+   eco-clock-check: ok    slow skew        23.3 ps  (limit 80, aim 60)
+   eco-vt-share: ok  SLVT share 8.1 % of 63114 cells (limit 32 %)
+   spare-place-check: check_floorplan: all targets met
+   scan_shift: PASS: 8 chains shift intact (2 s)
+   reset_xcheck: PASS: no unknown control output after any reset (2 s)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 285 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ncs_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   metal1-place-check: check_floorplan: all targets met
+   scan_shift: PASS: 8 chains shift intact (2 s)
+   reset_xcheck: PASS: no unknown control output after any reset (2 s)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 202 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ncs_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The equivalence checks of both layouts passed there as well (22 and 16 s).
+``make views`` then wrote and checked the views of the metal ECO's layout:
+every view as expected, both models within 3 ps (largest 1.9 ps), and the
+abstract, pin file and both Liberty models byte-identical to the working
+build's. ``signoff run signoff/ncs_metal1.toml --release`` on that build then
+gave SIGNOFF PASS with 30 checks, lock and record among them, and the report
+marked release (44 minutes).
+
+The CI script (``.ci/run``) passed on a clean clone of commit a0b5a89, whose
+sources are the release's, with an empty ``HOME``, in 19 minutes.

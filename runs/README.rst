@@ -27,7 +27,7 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-abort-eco        ECO         +51.8      0        +7.5      0         0      9,451 / 6,320
 2026-12-20-release-1.2      release     +51.9      0        +7.5      0         0      9,451 / 6,320
 2026-12-20-spare-cells      ECO         +40.3 (f)  0        +6.2 (f)  0         0      9,504 / 6,320
-2026-12-20-release-1.3      sign-off    +51.5      0        +7.5      0         0      9,504 / 6,320
+2026-12-20-release-1.3      release     +51.5      0        +7.5      0         0      9,504 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:

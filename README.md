@@ -40,7 +40,12 @@ review table.
 Whole `signoff run --record` runs of both layouts, built from commit 2e46209
 (the release's layout sources), gave SIGNOFF PASS, with the frozen check, the
 goals and equivalence passing on both (run record 2026-12-20-release-1.3); the
-figures below come from them. `make signoff` now signs off these two
+figures below come from them. Release 1.3 is commit 7be9d8b (tag v1.3). Its
+clean checkout gave SIGNOFF PASS for both configurations with `make signoff`,
+lock and record included, in 89 minutes, with every final DEF byte-identical
+to the recorded build's, its views passed their checks with `make views`, and
+`signoff run signoff/ncs_metal1.toml --release` passed on that build; later
+commits add that record and documents only. `make signoff` now signs off these two
 configurations; release 1.1 and its ECO, release 1.2, are signed off by `make
 signoff-1.2` and from their tags, v1.1 (commit 739d1b7) and v1.2 (commit
 864dfd4). Release 1.0 is commit 9cf01dc (tag v1.0). `signoff/pending` is
