@@ -15,7 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 # hold keeps the margin of repair after global route.
 set setup_margin 0
 set hold_margin 5
-set mode_files [dict create func $::env(FLOW_REPORT_SDC) shift constraints/shift.sdc]
+set mode_files [dict create func $::env(FLOW_REPORT_SDC) shift constraints/shift.sdc flow $::env(FLOW_SDC)]
 
 # Fillers come in the finish stage, so none may be here yet
 set fillers 0
@@ -149,19 +149,6 @@ puts $report "and shift ([file tail [dict get $mode_files shift]]), parasitics e
 puts $report "Setup margin $setup_margin ps, hold margin $hold_margin ps; slack in ps, misses are endpoints under the margin"
 puts $report ""
 
-# Nothing to do
-# The routed database is copied as it is, so that the later stages see the
-# same file.
-if {$misses == 0} {
-  puts $report "no change: every endpoint meets its margin in both modes at both corners"
-  puts $report ""
-  slack_table $report "Slack read" $before
-  close $report
-  file copy -force $out/route/ncs.odb $out/route/eco.odb
-  puts "flow: no change, route/ncs.odb copied to route/eco.odb"
-  exit
-}
-
 # Cells with master, place and connections
 proc cell_states {} {
   set states {}
@@ -181,6 +168,43 @@ proc cell_states {} {
   return $states
 }
 
+global_route -start_incremental
+set cells_before [cell_states]
+
+# Electrical limits with scan_en free
+# In both modes scan_en is a constant, so its buffer tree has no slew there,
+# while sign-off checks it. The flow's own constraints leave it free. Where a
+# settings file gives eco_slew_margin (percent), repair_design fixes slew and
+# capacitance with that margin, which covers sign-off's maximum-RC extraction.
+set electrical_changes 0
+if {[info exists eco_slew_margin] && $eco_slew_margin ne ""} {
+  read_mode flow
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set limits_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set limits_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  dict for {name state} [cell_states] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      incr electrical_changes
+    }
+  }
+  puts [format "flow: with scan_en free, %d slew and %d capacitance violations before, %d and %d after a repair at %s%% margin; %d cells added or changed" \
+    {*}$limits_before {*}$limits_after $eco_slew_margin $electrical_changes]
+}
+
+# Nothing to do
+# The routed database is copied as it is, so that the later stages see the
+# same file.
+if {$misses == 0 && $electrical_changes == 0} {
+  puts $report "no change: every endpoint meets its margin in both modes at both corners"
+  puts $report ""
+  slack_table $report "Slack read" $before
+  close $report
+  file copy -force $out/route/ncs.odb $out/route/eco.odb
+  puts "flow: no change, route/ncs.odb copied to route/eco.odb"
+  exit
+}
+
 # Size and pin shapes of a master, equal for the flavours of one cell
 proc pin_shapes {name} {
   set master [[ord::get_db] findMaster $name]
@@ -195,9 +219,6 @@ proc pin_shapes {name} {
   }
   list [$master getWidth] [$master getHeight] [lsort $shapes]
 }
-
-global_route -start_incremental
-set cells_before [cell_states]
 
 # Worst setup slack at a pin at a corner
 proc setup_slack {pin corner} {

@@ -206,22 +206,45 @@ tapcell -distance $tap_distance \
 # them between the sets, the link towards the east on the north edge and
 # the test ports east of set 1.
 set pitch_m4 0.048
-place_pin -pin_name clk -layer $side_pin_layer -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $side_pin_layer -location [list 0 [expr {$middle - 4 * $pitch_m4}]] -force_to_die_boundary
+if {[info exists pin_file] && $pin_file ne ""} {
+  # A speed grade keeps a released layout's pins exactly: each port goes to
+  # its place in that release's pin file. clk and rst_n stay fixed, as below,
+  # and the rest placed, as the pin placer leaves them.
+  set handle [open $pin_file]
+  set rows [lsearch -all -inline -not -regexp [split [string trim [read $handle]] \n] {^(#|port,)}]
+  close $handle
+  set block [ord::get_db_block]
+  if {[llength $rows] != [llength [$block getBTerms]]} {
+    error "$pin_file lists [llength $rows] ports, the design has [llength [$block getBTerms]]"
+  }
+  foreach row $rows {
+    lassign [split $row ,] port direction edge layer x y
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    if {$port ni {clk rst_n}} {
+      foreach bpin [[$block findBTerm $port] getBPins] {
+        $bpin setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "flow: [llength $rows] pins placed from $pin_file"
+} else {
+  place_pin -pin_name clk -layer $side_pin_layer -location [list 0 $middle] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $side_pin_layer -location [list 0 [expr {$middle - 4 * $pitch_m4}]] -force_to_die_boundary
 
-set west_low [expr {$set_top(1) + $macro_halo}]
-set west_high [expr {$set_bottom(0) - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$west_low-$west_high
+  set west_low [expr {$set_top(1) + $macro_halo}]
+  set west_high [expr {$set_bottom(0) - $macro_halo}]
+  set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$west_low-$west_high
 
-set link_low [expr {$set_east(0) + 0.4 * ($die_width - $set_east(0))}]
-set link_high [expr {$die_width - 2.0}]
-set_io_pin_constraint -pin_names [get_ports {fab_clk fab_rst_n cmd_* rpt_*}] -region top:$link_low-$link_high
+  set link_low [expr {$set_east(0) + 0.4 * ($die_width - $set_east(0))}]
+  set link_high [expr {$die_width - 2.0}]
+  set_io_pin_constraint -pin_names [get_ports {fab_clk fab_rst_n cmd_* rpt_*}] -region top:$link_low-$link_high
 
-set test_low [expr {$set_east(1) + $macro_halo + 2.0}]
-set test_high [expr {$test_low + 0.4 * ($die_width - $test_low)}]
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region bottom:$test_low-$test_high
+  set test_low [expr {$set_east(1) + $macro_halo + 2.0}]
+  set test_high [expr {$test_low + 0.4 * ($die_width - $test_low)}]
+  set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region bottom:$test_low-$test_high
 
-place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer -min_distance 2 -min_distance_in_tracks
+  place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer -min_distance 2 -min_distance_in_tracks
+}
 
 file mkdir $out/floorplan
 write_db $out/floorplan/1_floorplan.odb

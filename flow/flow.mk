@@ -8,9 +8,15 @@ FLOW_REPORT_SDC ?= constraints/func.sdc
 FLOW_FP := $(FLOW_OUT)/floorplan
 FLOW_PL := $(FLOW_OUT)/place
 
+# A speed grade gives FLOW_GRADE, its settings file that flow/settings.tcl
+# reads last, and FLOW_EXTRA, further inputs of every stage (its own
+# constraints). Both are empty for the released layouts.
+FLOW_GRADE ?=
+FLOW_EXTRA ?=
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
-FLOW_SETTINGS = FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC)
-FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC)
+FLOW_SETTINGS = FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC) $(FLOW_GRADE) $(FLOW_EXTRA)
+FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC) \
+  $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE))
 
 # $(call flow-stage,NAME,SCRIPT,DATABASE,INPUTS): runs SCRIPT unless DATABASE
 # is there and the inputs' content is as in its stamp

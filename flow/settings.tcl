@@ -69,3 +69,8 @@ set clock_layers M4-M7
 # route. The estimate of a path drops by up to 60 ps from one stage to the
 # next, so repair that aims at zero leaves the routed block a margin of chance.
 set setup_margin 40
+
+# A speed grade's own settings, named by its make include, come last
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}

@@ -1,21 +1,26 @@
-# Spare cells in release 1.2's routed database, for metal-only changes
+# Spare cells in a routed and finished database, for metal-only changes
 source [file join [file dirname [info script]] corners.tcl]
 
 set reports $out/route/reports
 file mkdir $reports $out/place
 read_db $::env(SPARE_START)
 
-# The database read must be the released one: its DEF, written afresh, must
-# have the release build's checksum.
-write_def $out/route/start.def
-set handle [open $::env(SPARE_CHECKSUM)]
-set expected [lindex [read $handle] 0]
-close $handle
-set found [lindex [exec sha256sum $out/route/start.def] 0]
-if {$found ne $expected} {
-  error "$::env(SPARE_START) is not release 1.2's database: its DEF has sha256 $found, not $expected"
+# A released start must be the release build's database: its DEF, written
+# afresh, must have the committed checksum. A speed grade's start is built by
+# the same make and has none, so SPARE_CHECKSUM is empty for it.
+if {$::env(SPARE_CHECKSUM) ne ""} {
+  write_def $out/route/start.def
+  set handle [open $::env(SPARE_CHECKSUM)]
+  set expected [lindex [read $handle] 0]
+  close $handle
+  set found [lindex [exec sha256sum $out/route/start.def] 0]
+  if {$found ne $expected} {
+    error "$::env(SPARE_START) is not the committed start: its DEF has sha256 $found, not $expected ($::env(SPARE_CHECKSUM))"
+  }
+  file delete $out/route/start.def
+} else {
+  puts "flow: the start has no committed checksum, so $::env(SPARE_START) is taken as it is"
 }
-file delete $out/route/start.def
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_REPORT_SDC) $out/logs/spare_sdc.log
 use_wire_rc
@@ -25,20 +30,34 @@ set dbu [$block getDbUnitsPerMicron]
 # Plan
 # Every control point lies within spare_reach (Manhattan) of a cluster's
 # centre. Gates are SLVT, since a metal change cannot swap a flavour later;
-# flops are the block's scan flop and ties its tie cells.
-set spare_reach 15.0
+# flops are the block's scan flop and ties its tie cells. The spare_ values
+# below are release 1.3's, and a speed grade's settings can set them first.
+proc spare_default {name value} {
+  upvar #0 $name setting
+  if {![info exists setting]} {
+    set setting $value
+  }
+}
+spare_default spare_reach 15.0
 set centre_step 4.0
 set free_window 4.32
 set free_share_min 0.35
 set tie_fanout 16
 set gate_suffix _ASAP7_75t_SL
-set spare_base {
+spare_default spare_base {
   INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO21x1 3 AO22x1 1 OA21x2 1 AOI21x1 1
   XOR2x1 1 XNOR2x1 1
 }
-set spare_reserve {
+spare_default spare_reserve {
   INVx1 11 BUFx2 1 NAND2x1 1 NOR2x1 2 AND2x2 8 OR2x2 1 AND3x1 2 OR3x1 2 AND4x1 7 AO21x1 2
   AO32x1 3 OA21x2 1 AO22x1 1 XOR2x1 1 XNOR2x1 1
+}
+# A cluster that reaches at most spare_lone_points control points takes the
+# lone set in place of its base set. The lone set must keep an XOR2 and an
+# XNOR2, which the tie-highs turn into an inverter and a buffer.
+spare_default spare_lone_points 0
+spare_default spare_lone {
+  INVx1 1 NAND2x1 1 NOR2x1 1 AO21x1 1 OA21x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1
 }
 set points_per_base 100
 set reserve_flops 3
@@ -48,6 +67,11 @@ set reserve_anchors {u_seq.state[0] u_link.rpt_valid}
 set control_units {u_seq u_capture u_link main_stretch}
 set decision_units {u_peak u_sss}
 set decision_width 16
+
+# Cost of a fix in front of a D pin at the slow corner: an and-or gate, and
+# a leg to the spare and one back for each micron of distance
+set fix_gate_ps 27.0
+set fix_ps_per_um 2.0
 
 # Fill comes back in the finish stage
 remove_fillers
@@ -312,13 +336,19 @@ set added {}
 set ties {}
 set spare_flops {}
 set cluster_lines {}
+set cluster_gates {}
 set index 0
 foreach cluster $clusters {
   lassign $cluster cx cy reached
   set tag [format c%02d $index]
   set reserves [expr {[dict exists $reserve_count $index] ? [dict get $reserve_count $index] : 0}]
   set bases [expr {1 + [llength $reached] / $points_per_base}]
+  set lone [expr {[llength $reached] <= $spare_lone_points}]
   set contents {}
+  if {$lone} {
+    set bases 0
+    lappend contents {*}$spare_lone
+  }
   for {set r 0} {$r < $bases} {incr r} {
     lappend contents {*}$spare_base
   }
@@ -342,6 +372,7 @@ foreach cluster $clusters {
     set inst [odb::dbInst_create $block $master "spare_${tag}_[string tolower $function]_[dict get $serial $function]"]
     lappend members $inst
   }
+  dict set cluster_gates $index $members
 
   # Flops: one on each clock that the cluster's control registers use, beside
   # the nearest of them and on its leaf, so that a fix in a gated unit stays
@@ -442,7 +473,7 @@ foreach cluster $clusters {
     incr k
   }
   lappend added {*}$members
-  lappend cluster_lines [list $tag $cx $cy [llength $reached] $bases $reserves [llength $gates] [llength $flop_list] $tie_count]
+  lappend cluster_lines [list $tag $cx $cy [llength $reached] $bases $lone $reserves [llength $gates] [llength $flop_list] $tie_count]
   incr index
 }
 
@@ -569,6 +600,255 @@ set violations [detailed_route_num_drvs]
 puts "flow: $violations router violations"
 write_db $out/route/ncs.odb
 
+# Synthesis names a reset synchronizer's tie cell after the flop whose D it
+# drives, and the tie can take the flop's place among the registers. Where a
+# point needs a clock pin, that flop stands in for the tie.
+proc clocked_cell {inst} {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getInst] findITerm CLK] ne "NULL"} {
+          return [$load getInst]
+        }
+      }
+    }
+  }
+  error "control point [$inst getName] has no clock pin and drives no flop"
+}
+
+# Setup slack at each control point's data pin (a clock gate's ENA), on the
+# start's extracted parasitics where the make names them. They are read only
+# once the database is written, because parasitics read before the route
+# changed the router's wires. The spares' own nets have none in that file,
+# and their clock pins load the leaves by pin capacitance alone.
+set point_slacks {}
+if {[info exists ::env(SPARE_SPEF)] && $::env(SPARE_SPEF) ne ""} {
+  read_spef -corner slow $::env(SPARE_SPEF)
+  foreach item $control {
+    lassign $item name inst
+    set inst [clocked_cell $inst]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "ENA" : "D"}]
+    set path_ends [find_timing_paths -to [sta::find_pin "[$inst getName]/$pin"] -path_delay max -scenes slow]
+    if {[llength $path_ends]} {
+      dict set point_slacks $name [get_property [lindex $path_ends 0] slack]
+    }
+  }
+}
+
+# Reach of each control point to its own cluster's gates and, for a register,
+# to the nearest spare flop that it can use: one of its clock that runs free
+# or sits behind the register's own clock gate
+proc clock_source {net} {
+  set gate {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [list [[lindex $ports 0] getName] $gate]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
+      }
+      set net [pin_net $driver CLK]
+      continue
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return {}
+    }
+    set net $input
+  }
+  error "clock tree deeper than 32 above [$net getName]"
+}
+proc place_of {inst} {
+  global dbu
+  lassign [centre $inst] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+set flop_sources {}
+foreach item $spare_flops {
+  set flop [lindex $item 0]
+  lappend flop_sources [list [$flop getName] {*}[place_of $flop] {*}[clock_source [pin_net $flop CLK]]]
+}
+set point_cluster {}
+set index 0
+foreach cluster $clusters {
+  foreach i [lindex $cluster 2] {
+    dict set point_cluster $i $index
+  }
+  incr index
+}
+
+set fix_limit [expr {$setup_margin + $fix_gate_ps + $fix_ps_per_um * $spare_reach}]
+set reach_lines {}
+set register_slacks {}
+set register_count 0
+set far_flop {0 {}}
+set far_gate {0 {}}
+set flop_beyond {}
+set gate_beyond {}
+set short {}
+for {set i 0} {$i < [llength $points]} {incr i} {
+  lassign [lindex $points $i] px py name
+  set inst [clocked_cell [lindex $control $i 1]]
+  set index [dict get $point_cluster $i]
+  set gate_distance {}
+  set andor_distance {}
+  foreach gate [dict get $cluster_gates $index] {
+    lassign [place_of $gate] x y
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$gate_distance eq "" || $distance < $gate_distance} {
+      set gate_distance $distance
+    }
+    if {[string match AO21x1* [[$gate getMaster] getName]] && ($andor_distance eq "" || $distance < $andor_distance)} {
+      set andor_distance $distance
+    }
+  }
+  if {$gate_distance > [lindex $far_gate 0]} {
+    set far_gate [list $gate_distance $name]
+  }
+  if {$gate_distance > $spare_reach} {
+    lappend gate_beyond $name
+  }
+
+  set clock -
+  set leaf -
+  set flop_name -
+  set flop_distance {}
+  set is_register [expr {![string match ICG* [[$inst getMaster] getName]]}]
+  if {$is_register} {
+    incr register_count
+    lassign [clock_source [pin_net $inst CLK]] clock register_gate
+    set leaf [expr {$register_gate eq "" ? "free" : "gated"}]
+    foreach source $flop_sources {
+      lassign $source flop x y source_clock source_gate
+      if {$source_clock ne $clock || ($source_gate ne "" && $source_gate ne $register_gate)} {
+        continue
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$flop_distance eq "" || $distance < $flop_distance} {
+        set flop_distance $distance
+        set flop_name $flop
+      }
+    }
+    if {$flop_distance eq "" || $flop_distance > $spare_reach} {
+      lappend flop_beyond $name
+    }
+    if {$flop_distance ne "" && $flop_distance > [lindex $far_flop 0]} {
+      set far_flop [list $flop_distance $name]
+    }
+  }
+
+  set slack {}
+  set fixed {}
+  if {[dict exists $point_slacks $name]} {
+    set slack [dict get $point_slacks $name]
+    if {$andor_distance ne ""} {
+      set fixed [expr {$slack - $fix_gate_ps - $fix_ps_per_um * $andor_distance}]
+    }
+    if {$is_register} {
+      lappend register_slacks $slack
+      if {$slack < $fix_limit} {
+        lappend short [list $name $slack]
+      }
+    }
+  }
+  lappend reach_lines [list $name $clock $leaf [format c%02d $index] \
+    [format %.1f $gate_distance] [expr {$andor_distance eq "" ? "-" : [format %.1f $andor_distance]}] \
+    [expr {$flop_distance eq "" ? "-" : [format %.1f $flop_distance]}] $flop_name \
+    [expr {$slack eq "" ? "-" : [format %.1f $slack]}] [expr {$fixed eq "" ? "-" : [format %.1f $fixed]}]]
+}
+puts [format "flow: reach %.1f um: %d control registers, nearest usable spare flop at most %.1f um (%s), %d beyond the reach; own cluster's gates at most %.1f um (%s), %d beyond" \
+  $spare_reach $register_count {*}$far_flop [llength $flop_beyond] {*}$far_gate [llength $gate_beyond]]
+if {[llength $register_slacks]} {
+  puts [format "flow: %d of %d control registers keep the %d ps margin with a fix at the reach (%.0f ps at %.1f um); %d do not" \
+    [expr {[llength $register_slacks] - [llength $short]}] [llength $register_slacks] $setup_margin \
+    [expr {$fix_gate_ps + $fix_ps_per_um * $spare_reach}] $spare_reach [llength $short]]
+}
+
+set report [open $reports/spare_reach.rpt w]
+puts $report "Reach of the spare cells from each control point ([file tail $::env(SPARE_START)])"
+puts $report ""
+puts $report [format "Distances in um, Manhattan between cell centres after legalization; reach %.1f um." $spare_reach]
+puts $report "A spare flop serves a register of its own clock when it runs free or sits behind the register's clock gate."
+if {[llength $register_slacks]} {
+  puts $report [format "Setup slack in ps at SS on %s, at D (ENA of a clock gate). A fix in front of D costs %.0f ps and %.1f ps a um," \
+    [file tail $::env(SPARE_SPEF)] $fix_gate_ps $fix_ps_per_um]
+  puts $report [format "and keeps the %d ps margin where the slack is at least %.0f ps at the reach. Fixed is the slack" $setup_margin $fix_limit]
+  puts $report "left with a fix at the nearest AO21 of the point's own cluster."
+  puts $report ""
+  puts $report "Setup slack at the control registers"
+  set edges {-1e9 0 20 40 60 80 100 120 140 160 200 300 1e9}
+  for {set e 0} {$e < [llength $edges] - 1} {incr e} {
+    set low [lindex $edges $e]
+    set high [lindex $edges [expr {$e + 1}]]
+    set count 0
+    foreach slack $register_slacks {
+      if {$slack >= $low && $slack < $high} {
+        incr count
+      }
+    }
+    if {$low < 0} {
+      set label "below $high"
+    } elseif {$high > 1e6} {
+      set label "$low or more"
+    } else {
+      set label "$low to $high"
+    }
+    puts $report [format "  %12s %5d" $label $count]
+  }
+  puts $report ""
+  puts $report "Control registers that keep the margin with a fix at a given distance"
+  puts $report [format "  %8s %8s %10s" "um" "cost" "registers"]
+  foreach reach {4 6 8 10 12 15 20} {
+    set limit [expr {$setup_margin + $fix_gate_ps + $fix_ps_per_um * $reach}]
+    set count 0
+    foreach slack $register_slacks {
+      if {$slack >= $limit} {
+        incr count
+      }
+    }
+    puts $report [format "  %8d %8.0f %10d" $reach [expr {$fix_gate_ps + $fix_ps_per_um * $reach}] $count]
+  }
+  puts $report ""
+  puts $report "Control registers with less slack than a fix at the reach needs: [llength $short]"
+  foreach item [lsort -real -index 1 $short] {
+    puts $report [format "  %-50s %7.1f" {*}$item]
+  }
+}
+puts $report ""
+puts $report "Registers with no usable spare flop within the reach: [llength $flop_beyond]"
+foreach name [lsort $flop_beyond] {
+  puts $report "  $name"
+}
+puts $report "Control points with no gate of their own cluster within the reach: [llength $gate_beyond]"
+foreach name [lsort $gate_beyond] {
+  puts $report "  $name"
+}
+puts $report ""
+puts $report [format "%-50s %-7s %-5s %-7s %6s %6s %6s %-18s %7s %7s" point clock leaf cluster gate AO21 flop "spare flop" slack "fixed"]
+foreach line [lsort -index 0 $reach_lines] {
+  puts $report [format "%-50s %-7s %-5s %-7s %6s %6s %6s %-18s %7s %7s" {*}$line]
+}
+close $report
+
 # Report
 set area 0.0
 foreach inst $added {
@@ -576,15 +856,15 @@ foreach inst $added {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set report [open $reports/spare_insert.rpt w]
-puts $report "Spare cells in release 1.2's routed ncs ([file tail $::env(SPARE_START)])"
+puts $report "Spare cells in the routed ncs ([file tail $::env(SPARE_START)])"
 puts $report ""
 puts $report [format "Control points: %d, reach %.1f um; farthest from a spare gate after legalization %.1f um (%s)" \
   [llength $points] $spare_reach {*}$farthest]
 puts $report [format "Cells added: %d, %.2f um2" [llength $added] $area]
 puts $report ""
-puts $report [format "%-8s %8s %8s %8s %6s %8s %6s %6s %5s" cluster x y points base reserve gates flops ties]
+puts $report [format "%-8s %8s %8s %8s %6s %6s %8s %6s %6s %5s" cluster x y points base lone reserve gates flops ties]
 foreach line $cluster_lines {
-  puts $report [format "%-8s %8.2f %8.2f %8d %6d %8d %6d %6d %5d" {*}$line]
+  puts $report [format "%-8s %8.2f %8.2f %8d %6d %6d %8d %6d %6d %5d" {*}$line]
 }
 puts $report ""
 puts $report "Spare flops"

@@ -43,7 +43,7 @@ views-check: views-ss views-ff views-copies
 # each corner in sessions of its own: the block first, whose figures the top
 # then takes
 VIEWS_MODEL_RUN = $(FLOW_ENV) VIEWS_CORNER=$(1) MODEL_PART=$(2) $(PNR) -exit scripts/model_check.tcl
-VIEWS_MODEL_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef $(FLOW_VIEWS)/$(TOP).lef \
+VIEWS_MODEL_INPUTS = $(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef $(FLOW_VIEWS)/$(TOP).lef $(FLOW_EXTRA) \
   $(FLOW_VIEWS)/$(TOP)_func.sdc constraints scripts/model_check.tcl flow/settings.tcl
 
 views-model: views-model-ss views-model-ff

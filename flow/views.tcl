@@ -31,7 +31,7 @@ proc inline_sdc {file} {
   close $handle
   set text ""
   foreach line $lines {
-    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> piece]} {
+    if {[regexp {^\s*source\s+((?:fast/)?constraints/\S+)\s*$} $line -> piece]} {
       append text [inline_sdc $piece] \n
     } else {
       append text $line \n
@@ -53,7 +53,7 @@ proc write_text {file text} {
 set model_sdc $work/func_model.sdc
 set kept {}
 set dropped 0
-foreach line [split [inline_sdc constraints/func.sdc] \n] {
+foreach line [split [inline_sdc $::env(FLOW_REPORT_SDC)] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
   } else {
@@ -103,8 +103,8 @@ foreach clock {clk fab_clk} {
   dict set references $clock $pin
   puts "flow: port budgets on $clock count from $pin"
 }
-foreach mode {func shift} {
-  set text [inline_sdc constraints/$mode.sdc]
+foreach {mode sdc} [list func $::env(FLOW_REPORT_SDC) shift constraints/shift.sdc] {
+  set text [inline_sdc $sdc]
   set text [string map [list "source /opt/signoff/sdc.tcl" "# Clocks through the routed tree\nset_propagated_clock \[all_clocks\]"] $text]
   dict for {clock pin} $references {
     set text [string map [list "\[at_mean_arrival $clock\]" \

@@ -64,7 +64,7 @@ proc read_text {file} {
 proc inline_sdc {file} {
   set text ""
   foreach line [split [read_text $file] \n] {
-    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> piece]} {
+    if {[regexp {^\s*source\s+((?:fast/)?constraints/\S+)\s*$} $line -> piece]} {
       append text [inline_sdc $piece]
     } else {
       append text $line \n
@@ -273,7 +273,7 @@ link_design ncs_model_top
 # cell into the model's clock pins, as they do into the block's.
 set text ""
 set port_clocks {}
-foreach line [split [inline_sdc constraints/func.sdc] \n] {
+foreach line [split [inline_sdc $::env(FLOW_REPORT_SDC)] \n] {
   if {[regexp {^\s*source\s+/opt/signoff/} $line]} {
     continue
   }
