@@ -19,6 +19,7 @@ include $(wildcard tools/*.mk)
 include flow/flow.mk
 include eco/eco.mk
 include eco/release13.mk
+include fast/fast.mk
 
 .PHONY: ci synth equiv early
 
@@ -36,7 +37,9 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints LAGS=$(LAGS) SYNTH=$(SYNTH)
+# A speed grade adds its own constraints as SYNTH_EXTRA; empty otherwise
+SYNTH_EXTRA ?=
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl constraints LAGS=$(LAGS) SYNTH=$(SYNTH) $(SYNTH_EXTRA)
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
