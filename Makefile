@@ -23,7 +23,7 @@ include fast/fast.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function eco-unit metal1-function bench-allones synth floorplan place equiv early
+ci: model-check unit function eco-unit metal1-function bench-allones fast-place fast-place-equiv fast-early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function
@@ -76,17 +76,19 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off of release 1.3: release 1.1's layout and release 1.2's ECO
-# on it rebuilt from the committed files, then the tape-out database with its
-# spare cells and the metal ECO on it, each with the project's own checks and
-# every check of signoff. Each is run even when an earlier one fails, and the
-# target fails if any did. Releases 1.1 and 1.2 are signed off by
-# signoff-1.2, as at their tags.
+# Whole sign-off of release 1.4: release 1.1's layout and release 1.2's ECO
+# on it rebuilt from the committed files, then release 1.3's tape-out database
+# with its spare cells and the metal ECO on it, and the 1.25 GHz grade's
+# tape-out database, each with the project's own checks and every check of
+# signoff. Each is run even when an earlier one fails, and the target fails
+# if any did. Releases 1.1 and 1.2 are signed off by signoff-1.2, as at their
+# tags.
 .PHONY: signoff signoff-1.2
-signoff: metal1-final
+signoff: metal1-final fast-final
 	@failed=""; \
 	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
 	$(MAKE) --no-print-directory metal1-signoff || failed="$$failed metal1-signoff"; \
+	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-1.2: final
