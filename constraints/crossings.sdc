@@ -1,6 +1,6 @@
 # Crossings between clk and fab_clk
 # The FIFOs cross on Gray pointers. Every crossing path, pointer bits and words
-# alike, is bounded by 800 ps, under the shorter period, so that the bits of a
+# alike, is bounded by 800 ps, at most the shorter period, so that the bits of a
 # clk pointer cannot skew by more than a clk period. Hold is not checked across.
 
 # Bound from clk to fab_clk, pointers and FIFO words

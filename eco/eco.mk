@@ -103,7 +103,7 @@ eco-stage-gds:
 
 eco-stage-checks:
 	$(call flow-check,eco-clock-check,$(CLOCK_CHECK),$(FLOW_FINAL)/reports/clock.rpt,$(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef scripts/clock_check.tcl $(FLOW_LATE) constraints)
-	$(call flow-check,eco-vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py)
+	$(call flow-check,eco-vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py VT_SHARE_OPTIONS=$(subst $(space),:,$(VT_SHARE_OPTIONS)))
 
 # The project's own checks on the ECO's layout
 .PHONY: eco-equiv eco-place-check eco-scan-shift eco-reset-xcheck eco-signoff

@@ -12,7 +12,8 @@ FAST_EXTRA := fast/constraints fast/pins.csv
 FAST_VARS = RTL_LIST=$(M1_RTL_LIST) SYNTH_DIR=$(FAST_DIR)/synth \
   SYNTH_SDC=fast/constraints/flow.sdc SYNTH_EXTRA=fast/constraints \
   FLOW_NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_SDC=fast/constraints/flow.sdc \
-  FLOW_REPORT_SDC=fast/constraints/func.sdc FLOW_GRADE=fast/settings.tcl FLOW_EXTRA="$(FAST_EXTRA)"
+  FLOW_REPORT_SDC=fast/constraints/func.sdc FLOW_GRADE=fast/settings.tcl FLOW_EXTRA="$(FAST_EXTRA)" \
+  VT_SHARE_OPTIONS="--unit-limit 30"
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS) FLOW_OUT=$(FAST_DIR)
 
 # Pins of release 1.3, so that the grade drops into the same place in the
@@ -83,7 +84,7 @@ fast-reset-xcheck: fast-final
 	@$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$(FAST_TAPEOUT)/final/$(TOP).v RESET_OUT=$(FAST_DIR)/xcheck
 
 # Each runs even when an earlier one fails
-fast-signoff: fast-final
+fast-signoff: fast-final metal1-final
 	@failed=""; \
 	for check in fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -188,8 +188,11 @@ if {[info exists eco_slew_margin] && $eco_slew_margin ne ""} {
       incr electrical_changes
     }
   }
-  puts [format "flow: with scan_en free, %d slew and %d capacitance violations before, %d and %d after a repair at %s%% margin; %d cells added or changed" \
+  set line [format "with scan_en free, %d slew and %d capacitance violations before, %d and %d after a repair at %s%% margin; %d cells added or changed" \
     {*}$limits_before {*}$limits_after $eco_slew_margin $electrical_changes]
+  puts "flow: $line"
+  puts $report "Electrical limits: $line"
+  puts $report ""
 }
 
 # Nothing to do

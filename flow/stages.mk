@@ -54,7 +54,9 @@ endef
 GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_FINAL)/$(TOP).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
   $(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --gds ,$(FLOW_GDS)) --out $(FLOW_FINAL)/$(TOP).gds
 CLOCK_CHECK = $(FLOW_ENV) $(PNR) -exit scripts/clock_check.tcl
-VT_SHARE = python3 scripts/vt_share.py $(FLOW_FINAL)/$(TOP).def $(addprefix --lef ,$(FLOW_LEFS))
+# A grade may give further options, such as a limit for each unit
+VT_SHARE_OPTIONS ?=
+VT_SHARE = python3 scripts/vt_share.py $(FLOW_FINAL)/$(TOP).def $(addprefix --lef ,$(FLOW_LEFS)) $(VT_SHARE_OPTIONS)
 OUTLINE_CHECK = python3 scripts/outline_check.py $(FLOW_FP)/1_floorplan.def $(addprefix --lef ,$(FLOW_LEFS))
 
 gds: finish
@@ -66,7 +68,7 @@ clock-check: finish
 	$(call flow-check,clock-check,$(CLOCK_CHECK),$(FLOW_FINAL)/reports/clock.rpt,$(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef scripts/clock_check.tcl $(FLOW_LATE) constraints)
 
 vt-share: finish
-	$(call flow-check,vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py)
+	$(call flow-check,vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py VT_SHARE_OPTIONS=$(subst $(space),:,$(VT_SHARE_OPTIONS)))
 
 outline-check: floorplan-outline
 	$(call flow-check,outline-check,$(OUTLINE_CHECK),$(FLOW_FP)/reports/outline.rpt,$(FLOW_FP)/1_floorplan.def scripts/outline_check.py)

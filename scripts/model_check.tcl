@@ -270,11 +270,18 @@ link_design ncs_model_top
 # from a virtual clock that stands for the top's registers, with the early and
 # late arrival of the block's reference register as its latency, so that the
 # top's tree is balanced to it. The port clocks propagate through the driving
-# cell into the model's clock pins, as they do into the block's.
+# cell into the model's clock pins, as they do into the block's. A line on
+# the block's own cells (a bound between its registers) has nothing to name
+# in the top, where the model holds that timing, and is left out.
 set text ""
 set port_clocks {}
+set inside 0
 foreach line [split [inline_sdc $::env(FLOW_REPORT_SDC)] \n] {
   if {[regexp {^\s*source\s+/opt/signoff/} $line]} {
+    continue
+  }
+  if {[regexp {\[get_cells\s} $line]} {
+    incr inside
     continue
   }
   append text $line \n
@@ -301,6 +308,9 @@ foreach clock $port_clocks {
 set top_sdc $work/${name}_top.sdc
 write_text $top_sdc "# Constraints of the top around $model, written by scripts/model_check.tcl\n$text"
 read_sdc_strict $top_sdc $work/${name}_top_sdc.log
+if {$inside} {
+  puts "model_check: $inside lines on the block's own cells left out of the top's constraints"
+}
 set model_slacks [port_slacks]
 
 # Comparison

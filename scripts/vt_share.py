@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Share of SLVT cells among the placed standard cells of a DEF.
 
-usage: vt_share.py DEF [--limit PERCENT]
+usage: vt_share.py DEF [--limit PERCENT] [--unit-limit PERCENT]
 
 Cells are told apart by the kit's name endings (_L, _R, _SL). Taps, fillers
 and decaps are left out, and so are macros. The share is by count, and the
 share of area follows for information when the cell LEFs are given. The
 script exits 1 above the limit (32% by default) and 2 on a DEF it can't read.
+With --unit-limit, each unit (the first part of a cell's name, u_*), and the
+cells at the top level together, must also stay at or under that share; the
+spare cells (spare_*), which are SLVT by rule, are counted apart.
 """
 
 import argparse
@@ -31,13 +34,20 @@ def placed_cells(path):
     if len(entries) != int(section.group(1)):
         print(f"vt_share: {path} declares {section.group(1)} components and lists {len(entries)}")
         sys.exit(2)
-    masters = []
+    cells = []
     for name, master, rest in entries:
         if not re.search(r"\+\s+(PLACED|FIXED)", rest):
             print(f"vt_share: {name} is not placed")
             sys.exit(2)
-        masters.append(master)
-    return masters
+        cells.append((name.replace("\\", ""), master))
+    return cells
+
+
+def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare cells"
+    found = re.match(r"(u_\w+)\.", name)
+    return found.group(1) if found else "top level"
 
 
 def cell_areas(lefs):
@@ -53,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--limit", type=float, default=32.0)
+    parser.add_argument("--unit-limit", type=float, help="share that no unit may pass")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the share of area")
     args = parser.parse_args()
 
@@ -60,7 +71,8 @@ def main():
     areas = {flavour: 0.0 for flavour in FLAVOURS.values()}
     sizes = cell_areas(args.lef)
     others = set()
-    for master in placed_cells(args.def_file):
+    units = {}
+    for name, master in placed_cells(args.def_file):
         if PHYSICAL.match(master):
             continue
         found = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
@@ -69,6 +81,9 @@ def main():
             continue
         flavour = FLAVOURS[found.group(1)]
         counts[flavour] += 1
+        unit = units.setdefault(unit_of(name), [0, 0])
+        unit[0] += 1
+        unit[1] += flavour == "SLVT"
         if args.lef:
             if master not in sizes:
                 print(f"vt_share: {master} is in no LEF given")
@@ -88,7 +103,18 @@ def main():
     share = 100.0 * counts["SLVT"] / total
     verdict = "ok" if share <= args.limit else "FAIL"
     print(f"{verdict}  SLVT share {share:.1f} % of {total} cells (limit {args.limit:g} %)")
-    return 0 if share <= args.limit else 1
+    failed = share > args.limit
+    if args.unit_limit is not None:
+        for unit, (cells, slvt) in sorted(units.items(), key=lambda item: -item[1][0]):
+            unit_share = 100.0 * slvt / cells
+            if unit == "spare cells":
+                print(f"--    {unit:12s} {slvt:6d} of {cells:6d} SLVT  {unit_share:5.1f} %  (SLVT by rule)")
+                continue
+            good = unit_share <= args.unit_limit
+            failed |= not good
+            print(f"{'ok' if good else 'FAIL':4s}  {unit:12s} {slvt:6d} of {cells:6d} SLVT  {unit_share:5.1f} %"
+                  f"  (limit {args.unit_limit:g} %)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

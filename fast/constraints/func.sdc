@@ -16,5 +16,6 @@ set scan_fabric_ps 900
 source constraints/scan.sdc
 
 source constraints/crossings.sdc
+source fast/constraints/pointers.sdc
 source constraints/resets.sdc
 source constraints/derates.sdc
