@@ -65,7 +65,14 @@ fast-early: fast-place
 	signoff run signoff/$(TOP)_fast.toml --early $(FAST_DIR)/place/$(TOP).def --out build/signoff/fast-early -j $(TOOL_THREADS)
 
 # The project's own checks on the tape-out database
-.PHONY: fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck fast-signoff fast-function
+.PHONY: fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck fast-signoff fast-function
+
+# The grade's tape-out database must rebuild to the checksum of its release
+# build, which is also the start of any later metal ECO on it
+fast-checksum: fast-final
+	@sha256sum --check --quiet fast/tape-out.sha256 || \
+	  { echo "fast-checksum: $(FAST_TAPEOUT)/final/$(TOP).def is not the grade's released tape-out database"; exit 1; }
+	@echo "fast-checksum: $(FAST_TAPEOUT)/final/$(TOP).def is the grade's released tape-out database"
 
 fast-equiv: fast-final
 	@$(FAST_MAKE) equiv EQ_NETLIST=$(FAST_TAPEOUT)/final/$(TOP).v EQ_WORK=$(realpath build)/$(FAST)/equiv
@@ -86,7 +93,7 @@ fast-reset-xcheck: fast-final
 # Each runs even when an earlier one fails
 fast-signoff: fast-final metal1-final
 	@failed=""; \
-	for check in fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck; do \
+	for check in fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP)_fast.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
