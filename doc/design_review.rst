@@ -641,3 +641,190 @@ was left undone.
        an OA21 and a spare inverter, at the cost of one gate and one leg. A
        later revision of the spare sets adds OAI21.
      - the plan, section Spare cells (What a fix needs)
+
+Speed grade at 1.25 GHz of release 1.4
+--------------------------------------
+
+The 1.25 GHz grade was read by a reviewer who had no part in it, against the
+requirements, the plan's section on the grade with the sections on clocks,
+port budgets and spare cells, the interface, and the grade's limits,
+constraints, settings and make include. The reviewer ran timing what-ifs with
+the flow's timer on the grade's tape-out database (the macros' derates swept,
+every Gray pointer bit's early and late arrival at its synchronizer), compared
+the tape-out DEF with release 1.3's rebuilt final DEF section by section,
+wrote an abstract from it by the views' own steps, read the gates that drive
+the revision field in both, and read the spare stage's reports. The figures
+come from the build of commit 974226e and a whole sign-off run on it, which
+passed every check but the record check. The fixes then changed the grade's
+constraints (DR-51), so the release build moved by a few picoseconds from
+these figures; the plan and the integration notes give the release build's.
+The drop with the macros' figures scaled and the synchronizers' failure rate
+were reasoned, not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-49
+     - The SRAM macros' 10% derate is sign-off's rule for a typical-only view,
+       not a corner margin. The grade's worst path cells take 1.43 times
+       their typical delay at SS, so a macro of the same process would read in
+       about 311 ps against the derated 240 ps, and the plan's "well under
+       half the period" held only with the derate. The slack covers it:
+       macro to register +424.6 ps at SS (+337.4 ps with a late derate of
+       1.50), register to macro +459.2 ps, hold from the macros +161.6 ps at
+       FF (+107.1 ps at an early derate of 0.65). Hold into the macros at FF
+       is +14.8 ps (``u_xform.st_wd[12]`` to the store) against the view's own
+       50 ps check, which no derate changes. The accumulators have +61.2 ps
+       at SS and their loop +225.2 ps.
+     - low
+     - The constraints keep sign-off's 10%. The plan now says that the macro
+       paths are carried by their slack, gives these figures, and names hold
+       into the macros as the path that rests on the view's own check.
+     - timing what-ifs of the review (late derate 1.10 to 1.50 at SS, early
+       0.90 to 0.65 at FF); sign-off's slack check, which marks the macro
+       paths as estimates
+   * - DR-50
+     - Nothing fails at the grade's insertion. The stream's worst input had
+       +66.2 ps of setup at SS and +21.7 ps of hold at FF, ``smp_ready``
+       +227.3 and +76.4 ps, and the port registers lay within 15.2 ps of the
+       mean arrival (limit 40 ps). The ``clk`` mean moved 4.6 ps later than
+       release 1.3's at SS; a top left at release 1.3's balance still met
+       every budget, the tightest at 18.9 ps of hold at the stream's inputs.
+     - low
+     - None beyond the integration notes' section on the grade, which gives
+       the grade's reference registers and arrivals and the direction in
+       which the top rebalances.
+     - sign-off's slack and clocks checks of ``ncs_fast``; the model check of
+       ``make fast-views``
+   * - DR-51
+     - At 800 ps the crossing bound equals a ``clk`` period and ignores both
+       trees' spread (38.6 ps over the pointer flops, 17.3 ps over the
+       sampling flops), so it admits a pointer bit of 788.3 ps against a next
+       change of 76.8 ps, and two changes then stay only 20.9 ps apart less
+       the sampling flop's hold (109.8 ps at 1.125 GHz). The layout is far
+       from it: pointer bits took 77 to 108 ps, the worst skew within a
+       pointer was 84 ps, and the bound was met by 679.7 ps or more. FIFO
+       words are read at least two edges after their pointer is seen. The
+       crossings' constraint comment said "under the shorter period".
+     - low
+     - Fixed: the grade bounds each pointer bit at 400 ps into its
+       synchronizer's first stage (``fast/constraints/pointers.sdc``), and the
+       plan gives the derivation. The comment now says "at most the shorter
+       period". The model check leaves these four lines, which name the
+       block's registers, out of the top's constraints.
+     - sign-off's slack check (path delays) and crossings check of
+       ``ncs_fast``; the review's crossing timing run
+   * - DR-52
+     - Nothing fails. Worst hold in sign-off was +7.4 ps at FF, on a scan hop
+       (``u_xform.ys_new[22]`` to ``ys_old[27]``), and +9.9 ps on a data pin
+       (``cmd_data[18]`` into the command FIFO). Thirty endpoints lay under
+       10 ps at FF, all scan hops and link inputs, against 28 in release 1.3.
+       At the top the tree up to the ``clk`` pin is common to every path in
+       the block, so the block's own hold holds there under 5% and 8 ps.
+     - low
+     - None. A fix that joins a spare flop keeps the buffer in its SI hop
+       (DR-41).
+     - sign-off's slack check (hold at SS, TT and FF in both modes); the model
+       check of ``make fast-views`` for the ports
+   * - DR-53
+     - The plan offered "a flavour swap timed as its own ECO" for the
+       registers that a fix at the reach would take below the margin, but a
+       swap changes the threshold implants, which are base layers. With each
+       register's own nearest AO21 (the reach report's fixed column), 8 of
+       the 19 on that build fell under 40 ps, the lowest at +2.8 ps
+       (``u_sss.cand_nid1[1]``), none under zero.
+     - medium
+     - Fixed in the plan: a metal fix there keeps positive slack with less
+       than the margin, or moves logic ahead of the register into spare gates
+       so that the and-or lands on an earlier net. The plan gives the
+       release build's figures (five under the line, four under 40 ps with
+       the nearest AO21, the lowest +23.4 ps).
+     - the grade's ``route/reports/spare_reach.rpt``; sign-off's slack check of
+       any later metal ECO
+   * - DR-54
+     - The reach report supports 12 um but does not single it out: on that
+       build 806, 799, 794 and 787 registers kept the margin at 4, 10, 12 and
+       15 um. Every control point's own cluster had a gate within 11.2 um and
+       an AO21 within 13.8 um; 27 registers had no usable spare flop within
+       12 um (at most 15.3 um) and no spare flop sat behind the peak search's
+       gate. DR-40, DR-43 and DR-48 are as claimed (every cluster holds an
+       OAI21; the clusters of three points or fewer hold the lone set).
+     - low
+     - The plan now gives the counts of three builds, the choice of 12 um as a
+       trade of clusters against registers that the builds' spread decides,
+       the AO21 distances and the registers without a flop in reach. No cell
+       changed.
+     - the grade's ``route/reports/spare_reach.rpt`` and
+       ``route/reports/spare_insert.rpt``
+   * - DR-55
+     - The 62 mW goal scales all of release 1.1's 56 mW with the clock, but
+       the macros' stated 18.4 mW and about 1.4 mW of leakage do not scale;
+       scaling only the rest gives 60.0 mW. The grade measured 51.36 mW. The
+       stated macro figures also keep their 1.125 GHz values for the drop,
+       which was 0.554% on ``VDD``; scaling every current by 1.111 bounds it
+       at about 0.62% (reasoned).
+     - low
+     - The plan derives 60.0 mW with the fixed part apart and gives the
+       grade's figure and the drop's bound against both. The locked goal is
+       the specification's and stays 62 mW; the grade meets both.
+     - sign-off's power and ir checks and the ``power_mw`` goal of ``ncs_fast``
+   * - DR-56
+     - Nothing fails in the layout: die, the 542 lines of signal and supply
+       pins with their layers, order and status, the 76,115 lines of special
+       nets on M1 to M9, the ten macros' places, the pin file and an abstract
+       written from the tape-out database all equal release 1.3's. The plan
+       called the grid below M8 the grade's own, though it comes out
+       identical, and ``make fast-signoff`` read release 1.3's final DEF
+       without building it, so on a clean checkout it would fail unless
+       ``make metal1-final`` ran first.
+     - low
+     - Fixed: ``fast-signoff`` depends on ``metal1-final``, and the plan says
+       that the whole grid follows from the outline and the macros and comes
+       out as release 1.3's.
+     - sign-off's frozen check of ``ncs_fast``; ``make fast-views`` (abstract
+       and pin file byte for byte); the review's DEF and abstract comparison
+   * - DR-57
+     - The interface said that each bit of the revision field is tied in the
+       metal layers. In the grade the field is synthesized logic
+       (``u_seq.rpt_word[9:6]`` take D from OAI22 gates with AND5 terms, and
+       no tie cell carries the value 3), so release 1.3's procedure of moving
+       A2 pins between tie nets has nothing to act on there.
+     - medium
+     - Fixed in the interface and the integration notes: in the grade the
+       field is base logic, and a later revision of the grade puts spare
+       gates in front of each bit that changes (the four registers have 134.7
+       to 160.9 ps of setup slack and an AO21 within 4.4 um on that build; a
+       bit that goes from 1 to 0 needs an and-type gate).
+     - the drivers of ``rpt_word[9:6]`` in both tape-out databases, read in the
+       review; the equivalence check of any later metal ECO
+   * - DR-58
+     - The plan gave each unit an SLVT budget of 30% of its cells, but only
+       the block's 32% was checked. The units reached 13.9% (``u_peak``) and
+       the top level's cells 18.9%.
+     - low
+     - Fixed: ``scripts/vt_share.py --unit-limit 30`` holds every unit and the
+       top level to 30% in the grade's final checks, with the spares counted
+       apart. Seen to fail at a limit of 15% on the grade's layout.
+     - the grade's ``vt-share`` and ``eco-vt-share`` reports
+   * - DR-59
+     - The plan and the integration notes cited a run record that did not yet
+       exist and held a placeholder for the grade's power, and sign-off's
+       record check failed for want of a row for ``ncs_fast``.
+     - medium
+     - Fixed: the recorded sign-off run of the grade, its run record
+       2026-12-21-release-1.4, and the figures of that run in the documents.
+     - sign-off's record check of ``ncs_fast``
+   * - DR-60
+     - The routed ECO's electrical step worked on that build: it resized
+       ``rebuffer2592`` from RVT to SLVT, and sign-off's worst slew became
+       251.7 ps against 320 ps. The ECO report listed the resized cell but
+       not the slew and capacitance counts, which went to the log alone.
+     - low
+     - Fixed: the report gives the step's counts before and after.
+     - sign-off's electrical check; the grade's ``route/reports/eco.rpt``

@@ -392,3 +392,70 @@ therefore bound them at 735 ps at SS and 760 ps at FF in place of 800 ps
 (736 and 761 ps for releases 1.1 and 1.2, 711 and 744 ps for release 1.0).
 The clock ports have no budget of their own, ``scan_en`` and ``test_mode``
 are held low, and the models, written in operation, are not checked in shift.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.4 adds a grade of the block signed off with ``clk`` at 1.25 GHz
+(plan, section Speed grade at 1.25 GHz). It holds release 1.3's logic, so
+its behaviour at the ports, its revision (3) and the sections above on
+aborting a window, reset and test hold for it unchanged. Its revision field
+is part of the base logic rather than tied in metal (interface, section
+Revision). It was
+implemented afresh from synthesis, so its cells, tree and wiring are its own.
+``make fast-views`` writes its views into ``build/fast/spare/views``, checks
+them against the RTL's ports and holds each timing model to the routed block,
+as ``make views`` does for release 1.3 (run record 2026-12-21-release-1.4).
+
+What stays the same for the top:
+
+* The abstract (``ncs.lef``) and the pin file equal release 1.3's byte for
+  byte, so the outline, every signal pin with its layer and place, and the
+  ``VDD`` and ``VSS`` pins on M8 and M9 are the same, and a top floorplanned
+  for either grade takes the other unchanged.
+* The macros lie where they do in release 1.3, the layers are M1 to M7 for
+  signals and M8 and M9 for supply, and the port budgets are those under Port
+  budgets, in nanoseconds.
+* ``fab_clk`` runs at 500 MHz, and the crossings, resets and test mode are as
+  above.
+
+What differs:
+
+=============================  ==================================  ==================================
+View or figure                 Release 1.3                         1.25 GHz grade
+=============================  ==================================  ==================================
+``clk`` in ``ncs_func.sdc``    888.9 ps                            800 ps
+Liberty, netlist, SPEF, GDS    release 1.3's layout                the grade's own layout
+``clk`` insertion, skew at SS  246.0 ps, 23.3 ps                   251.7 ps, 20.3 ps
+``clk`` insertion, skew at FF  151.0 ps, 17.3 ps                   154.0 ps, 18.5 ps
+``clk`` reference register     ``u_aligner.bcast_sum[72]``         ``u_corr.g_sector[1].row_sum[106]``
+``clk`` early, late at SS      209.6, 250.1 ps (mean 229.8)        217.1, 259.6 ps (mean 238.4)
+``clk`` early, late at FF      125.9, 147.4 ps (mean 136.7)        129.9, 152.6 ps (mean 141.3)
+``fab_clk`` reference          ``u_link.u_cmd_fifo.store[2][4]``   ``u_link.u_rpt_fifo.rd_data[1]``
+``fab_clk`` early, late, SS    76.7, 93.7 ps (mean 85.2)           75.2, 92.4 ps (mean 83.8)
+``fab_clk`` early, late, FF    44.7, 53.1 ps (mean 48.9)           44.7, 53.3 ps (mean 49.0)
+earliest clock-to-output       147.3 ps SS, 82.9 ps FF             146.6 ps SS, 81.6 ps FF
+                               (``rpt_data[7]``)                   (``rpt_data[11]``)
+reset bound for the models     735 ps SS, 760 ps FF                736 ps SS, 761 ps FF
+power on the workload          47.99 mW                            51.45 mW (29.8 mW macros)
+spare cells                    539 in 18 clusters, 15 um reach     580 in 22 clusters, 12 um reach
+=============================  ==================================  ==================================
+
+The clock figures are from the grade's views and routed layout. A top that
+holds the grade balances its ``clk`` tree to the grade's mean arrival, 8.6 ps
+later at SS and 4.6 ps later at FF than release 1.3's, and its ``fab_clk``
+tree 1.4 ps earlier at SS and 0.1 ps later at FF. On an earlier build of the
+grade, whose ``clk`` mean lay 4.6 ps after release 1.3's, a top left at
+release 1.3's balance met every port budget with 18.9 ps of hold or more
+(DR-50); this build was not measured so. The models held
+within 1.9 ps at SS (setup at ``cmd_valid``) and 0.7 ps at FF. The earliest
+clock-to-output, which the top's hold budget on the report link uses, is
+0.7 ps earlier at SS than in release 1.3. The model check leaves the grade's
+four bounds on its Gray pointers out of the top's constraints, since they
+name the block's own registers.
+
+The grade's spares follow the rules of section Spare cells with a 12 um
+reach, an OAI21 in every set and a smaller set in the nine clusters that
+reach only a few points (plan, section Spare cells of the grade). The grade's
+tape-out database has its own checksum (``fast/tape-out.sha256``), and a metal
+fix of the grade is a release of the grade.

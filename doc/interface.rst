@@ -13,7 +13,7 @@ Ports
 ========================  ====  =====  ==========  =====  ===============================================
 Port                      Dir   Bits   Clock       Edge   Use
 ========================  ====  =====  ==========  =====  ===============================================
-``clk``                   in    1                  west   main clock, 1.125 GHz
+``clk``                   in    1                  west   main clock, 1.125 GHz (1.25 GHz grade)
 ``rst_n``                 in    1      none        west   main-domain reset, active low
 ``smp_valid``             in    1      clk         west   sample offered
 ``smp_data``              in    32     clk         west   I in [15:0], Q in [31:16], both Q1.15
@@ -325,15 +325,37 @@ From release 1.3 the sequencer's STATUS body carries the block's revision in
 bits [9:6]. Every STATUS packet with tag 0 carries it, including one with the
 bad-command flag, and no reset changes it.
 
-=============  ========
-Release        Revision
-=============  ========
-1.0 to 1.2     0
-1.3            3
-=============  ========
+=================================  ========
+Release                            Revision
+=================================  ========
+1.0 to 1.2                         0
+1.3                                3
+1.4, the 1.25 GHz grade            3
+=================================  ========
 
-Each bit of the field is tied in the metal layers, so a later metal revision
-can send a new value without new base layers.
+In release 1.3 each bit of the field is tied in the metal layers, so a later
+metal revision can send a new value without new base layers. The 1.25 GHz
+grade was synthesized from release 1.3's RTL, so there the field is part of
+the base logic, and a later revision of the grade is a metal change that puts
+spare gates in front of each bit that changes.
+
+The revision names the logic, not the grade. Release 1.4's 1.25 GHz grade
+holds release 1.3's logic and therefore reports 3, and it behaves exactly as
+release 1.3 does at every port, cycle for cycle. No register tells the two
+grades apart. The modem top knows which grade it holds, since each is its own
+hard macro with its own GDS and timing views, and firmware takes the grade
+from the top's own configuration, not from the searcher. A later metal
+revision of either grade gets a value of its own in this table.
+
+Clock rate
+----------
+
+The block comes in two grades that differ only in the highest ``clk`` rate at
+which they are signed off, 1.125 GHz (releases 1.0 to 1.3) and 1.25 GHz
+(release 1.4's grade). ``fab_clk`` runs at 500 MHz in both. Every cycle count
+on this page holds in both grades, so a pass of 19,255 cycles takes 17.1 us in
+the first and 15.4 us in the second, and the limit of 22,000 cycles a pass
+stands for 19.6 us and 17.6 us.
 
 Firmware reads the revision from the answer to a STATUS command sent once
 after reset. A nonzero value identifies the release by the table. Zero means

@@ -6,7 +6,8 @@ window of 2,048 samples of the front end's I/Q stream at 3.84 Msps, finds the
 strongest cell in it, cancels that cell's primary and secondary sync symbols, and
 searches the residual again, for up to four passes a window. It is one flat ASAP7
 block, ``ncs``, with ten SRAM macros, closed at 1.125 GHz at the slow corner
-(SS, 0.63 V, 100 C). The ports, packets and resets are in the interface
+(SS, 0.63 V, 100 C), with a second grade of the same logic at 1.25 GHz
+(section Speed grade at 1.25 GHz). The ports, packets and resets are in the interface
 specification. This page covers the signal processing, the units, the memories,
 the schedule of a pass, clocks and resets, the floorplan and the budgets.
 
@@ -782,3 +783,210 @@ spares taken, the slack at each changed register and the worst slack before
 and after the change are in
 ``route/reports/metal_eco.rpt`` of the build, and the figures of the recorded
 run in its run record.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+Release 1.4 adds a second grade of the block for a modem whose main clock runs
+at 1.25 GHz. It holds release 1.3's logic, the RTL with both patch sets, and
+is implemented afresh from synthesis with ``clk`` at 800 ps, so it has its own
+base layers and is a grade, not an ECO. Its files are in ``fast/`` and its
+build in ``build/fast``, and the sign-off configuration is ``ncs_fast``.
+Every other target stands: 27 ps of setup and 8 ps of hold uncertainty, 5%
+OCV, hold at SS and FF, ``fab_clk`` at 2.0 ns, scan shift at 100 MHz, the
+tree's 350 ps and 80 ps, M1 to M7 for signals, 3% drop a rail, 32% SLVT and
+22,000 cycles a pass. The longest pass of the workload, 19,255 cycles, takes
+15.4 us at 1.25 GHz against 17.1 us at 1.125 GHz.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets and bounds keep their values, so the block's own share of a
+period shrinks where the period does:
+
+=====================================  ==========  ===================  ===================
+Path                                   Budget      Block at 1.125 GHz   Block at 1.25 GHz
+=====================================  ==========  ===================  ===================
+register to register on ``clk``        period      862 ps               773 ps
+``smp_*`` in and out                   330 ps      532 ps               443 ps
+``cmd_*``, ``rpt_*`` (``fab_clk``)     900 ps      1,073 ps             1,073 ps
+crossings, port resets                 800 ps max  800 ps               800 ps
+Gray pointer bits (grade only)         400 ps max                       400 ps
+=====================================  ==========  ===================  ===================
+
+The block's share is the period less the budget and the setup uncertainty.
+The crossing bound stays at 800 ps, which is now exactly one ``clk`` period.
+That bound ignores the spread of both trees, so at equality it no longer keeps
+two changes of a Gray pointer apart by itself (DR-51). The grade therefore
+bounds each pointer bit at 400 ps into its synchronizer's first stage, half
+the ``clk`` period, which leaves the other half for the trees' spread (under
+60 ps) and the first stage's setup. The bits of a pointer then cannot skew by
+a period, and a word is still read only after its pointer has been seen,
+under its own 800 ps bound.
+
+The SRAM macros have typical views only and keep sign-off's 10% derate at
+both corners. That derate is a rule for a view without corners, not a model
+of the slow corner: the grade's path cells run 1.43 times slower at SS than
+at the typical corner, which would put a macro read near 311 ps against the
+240 ps that the derate gives. The macro paths are carried by their slack,
+which the review measured on an earlier build of the grade. Macro to register
+has about 425 ps at SS, and still 337 ps with a late derate
+of 1.50, and register to macro about 459 ps. Hold into the macros at FF
+(+14.8 ps at the transform store's write data) rests on the view's own 50 ps
+hold check, which no derate changes (DR-49). The accumulators' paths have
+about 61 ps at SS, and the loop from an accumulator back to itself about
+225 ps.
+
+The power goal is 62 mW on the workload, release 1.1's whole 56 mW scaled
+with the clock. Of the 56 mW, the macros' stated figures (18.4 mW), which the
+power check adds as they are, and the leakage (about 1.4 mW) do not scale, so
+scaling only the rest gives 60.0 mW (DR-55). The grade draws 51.45 mW on the
+workload, under both. The drop follows the same currents, and the macros'
+stated figures keep their 1.125 GHz values although the macros see 11% more
+accesses a second. The grade's drop is 0.52% (``VSS``), and scaling every
+current by 1.111 bounds it at about 0.58%, inside the block's 1% share, so the
+top's 2% stands.
+
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modem top must take either grade in the same place, so the grade keeps
+release 1.3's die, signal pins, their order and layers, and the supply pins of
+the M8 and M9 straps. The floorplan stage takes the outline from the same
+settings, and places each port at its place in release 1.3's pin file, which
+``make fast-pins`` copies to ``fast/pins.csv`` from the views of release 1.3.
+The grid follows from the outline and the macros, so the whole grid, the
+supply pins on M8 and M9 among it, comes out as release 1.3's. The sign-off
+proves the signal side against release 1.3's rebuilt final layout, and ``make
+fast-views`` compares the grade's abstract and pin file with release 1.3's
+byte for byte. Nothing in the grade's paths called for moving the macros, so
+they keep release 1.3's places. The placement, the tree and the routing are
+the grade's own.
+
+Closure
+~~~~~~~
+
+We began with a placed and routed trial of the present flow at 800 ps (run
+record 2026-12-21-fast-trial), which read the worst paths by unit before any
+change. The flow closed the grade in its own timing with +48.7 ps at SS. The
+worst paths are made of cells, 665 ps of cell delay and 4.6 ps of wire on the
+400 worst, in the transform unit and the correlator lanes, and repair reached
+the period by using more SLVT on them (44% of the path cells against 33% at
+1.125 GHz). So the usual steps were each weighed and none was needed:
+
+* The repair margin stays at 40 ps. On the trial the largest drop of the
+  worst slack from one stage to the next was 16.4 ps (the tree's estimate), the
+  largest at one endpoint 30.8 ps (global route), and the functional mode
+  read up to 21.3 ps below the flow's constraints at some lane endpoints,
+  where ``scan_en`` and ``test_mode`` are held low and the timer adds a
+  multi-input switching delay. Each stays inside the margin.
+* SLVT is budgeted unit by unit. The limit is 32% of the block's cells, about
+  20,500 of 64,200. The spare gates are SLVT by rule (450 cells), and each
+  unit, and the tree and repair cells at the top level, may use 30% of its
+  own cells, so that the block stays under the limit whatever the mix
+  (0.30 x 63,605 + 450 = 19,532). Repair chooses the flavour by slack within
+  that. The grade's VT check (``scripts/vt_share.py --unit-limit 30``, run
+  by the final checks) holds every unit to its budget, and no unit came near
+  it (table below, tape-out database of the release build).
+* ``pick`` drives its 69 loads through two SLVT stages, and its paths are
+  8.5 ps behind the worst, so neither a larger drive nor an RTL copy of the
+  register is called for.
+* No register gets useful skew. The lanes pay 13 to 15 ps of derate on the tree
+  levels that launch and capture flops do not share, which useful skew could
+  take back in part, but the worst path is in the transform unit and the
+  block meets the margin without it.
+* The lanes keep their places, compact and with 4.4 ps of wire on their paths.
+* The grade has no RTL patch of its own.
+
+One sign-off item was not seen by the flow. ``scan_en`` is a constant in both
+modes, so the flow's reports after routing see no slew on its buffer tree,
+while sign-off checks it: on the first routed build one INVx1 that repair had
+put into the tree drove the four large units' clock gates at 349 ps against
+their 320 ps limit. The routed ECO stage of the grade now reads the flow's
+constraints with ``scan_en`` free and repairs slew and capacitance with a 10%
+margin, which covers the 4% by which sign-off's maximum-RC extraction read
+that net above the flow's. It resized that one cell to SLVT, and sign-off then read 251.7 ps there. The
+later builds have no such cell, and the step found nothing to change.
+
+==================================  ======  ==========  =====  =======
+Unit                                Cells   SLVT cells  Share  Budget
+==================================  ======  ==========  =====  =======
+``u_corr``                          25,220  3,301       13.1%  7,566
+``u_xform``                         8,597   1,153       13.4%  2,579
+``u_sss``                           8,548   507         5.9%   2,564
+top level (tree, repair, ports)     6,697   1,268       18.9%  2,009
+``u_window``                        3,289   6           0.2%   986
+``u_peak``                          3,121   433         13.9%  936
+``u_link``                          2,520   22          0.9%   756
+``u_aligner``                       2,402   276         11.5%  720
+``u_seq``                           1,491   118         7.9%   447
+``u_subtract``                      1,385   85          6.1%   415
+``u_capture``, ``u_rst_main``       335     6           1.8%   100
+spare cells                         609     450         73.9%  by rule
+all                                 64,214  7,625       11.9%  20,548
+==================================  ======  ==========  =====  =======
+
+The grade keeps at least 40 ps of setup slack at SS at sign-off, as the
+release 1.x layouts do. A metal fix of the spare-cell kind costs up to about
+51 ps at the grade's reach, the SRAM paths rest on derated typical views, and
+the top's flat timing has differed from the block's by a few picoseconds, so a
+block that signs off at zero would leave no room for any of them.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade goes to masks as well, so its tape-out database is its own routed
+and finished database with spare cells added by the same stage as in release
+1.3, after the grade's routing and finish. The spares are base-layer cells that
+no later step may move, and adding them to the closed block leaves its closure
+as it was: the stage takes the fill out, places and ties the spares with every
+other cell locked, the ECO stage routes their nets, and the finish stage puts
+the fill back. The grade's start is built by the same make and has no
+committed checksum, which the stage states in its log. The grade's tape-out
+DEF checksum is committed at its release as ``fast/tape-out.sha256``, the start
+of any later metal ECO on it.
+
+The reach is derived again from the grade's own slack at the control
+registers, measured by the stage on the extracted start database, and
+reported in ``route/reports/spare_reach.rpt``. With a fix costing 27 ps and
+2 ps a micron, a register keeps the 40 ps margin with a fix 12 um away when it
+has 91 ps of slack. At 800 ps the slack at the control registers lies closer
+to that line than at 1.125 GHz, and it moves between builds of the same logic:
+
+=================================  =====  =====  =====  =====
+Registers of 813 keeping 40 ps     4 um   10 um  12 um  15 um
+=================================  =====  =====  =====  =====
+trial build                        811    810    809    805
+first build with the pins          806    799    794    787
+release build                      812    808    808    808
+=================================  =====  =====  =====  =====
+
+We take 12 um. Each step below it adds several clusters for a register or
+two, and 15 um lost four to seven registers more on two of the three builds.
+The release build has 22 clusters at 12 um. The registers under the line are
+the secondary search's candidate ``cand_nid1`` and ``sss_low_gain`` (five on
+the release build, 19 on the first build, with some of the capture's sample
+words). With the nearest AO21 of their own cluster, the report's fixed
+column, four of them fall under 40 ps on the release build, the lowest
+``sss_low_gain`` at +23.4 ps, and none under zero. A metal fix there keeps
+positive slack with less than the flow's margin, or takes the logic ahead of
+the register into spare gates so that the and-or lands on an earlier net with
+more slack. A flavour swap is no remedy, since it changes base layers (DR-53).
+Every control point has a gate of its own cluster within 11.0 um and an AO21
+within 12.8 um (four beyond 12 um). Twenty-seven registers, mostly of the peak
+search, the sequencer's cell identity and window count and the secondary
+search's read counters, have no spare flop of their own clock and gate within
+12 um (at most 16.3 um, ``u_peak.part_valid``), since a cluster has one flop
+for each clock that its registers use and none sits behind the peak search's
+gate.
+
+Two review items of release 1.3 are taken up. Every set now holds an OAI21
+(DR-48), so a base set has 16 gates and a reserve set 45. A cluster that
+reaches three control points or fewer, usually one or two clock gates, takes a
+lone set of nine gates (INV, NAND2, NOR2, AO21, OA21, AOI21, OAI21, and the
+XOR2 and XNOR2 that the tie-highs turn into an inverter and a buffer) with its
+flop and ties (DR-43); the release build has nine such clusters, and 580
+spare cells in all. The reach report gives, for every control point, the
+distance to its own cluster's nearest gate and AO21, and for each register the
+nearest spare flop that it can use, one of its clock that runs free or sits
+behind its own gate (DR-40).

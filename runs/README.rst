@@ -6,7 +6,8 @@ in ``func`` and hold the worst at any corner, both by sign-off where the run
 reached it. Hold, overflow and DRC are blank where the run stopped before
 them, and (f) marks the flow's own timing where no sign-off timed that layout.
 Each record gives the commit. The release 1.3 row gives the metal ECO's
-layout; its tape-out database signed off at +51.9 ps with the same hold.
+layout; its tape-out database signed off at +51.9 ps with the same hold. The
+rows from 2026-12-21 are the 1.25 GHz grade, at 800 ps.
 
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 Record                      Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2, cells/macros)
@@ -28,6 +29,8 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-20-release-1.2      release     +51.9      0        +7.5      0         0      9,451 / 6,320
 2026-12-20-spare-cells      ECO         +40.3 (f)  0        +6.2 (f)  0         0      9,504 / 6,320
 2026-12-20-release-1.3      release     +51.5      0        +7.5      0         0      9,504 / 6,320
+2026-12-21-fast-trial       routing     +48.7 (f)  0        +8.8 (f)  0         0      9,656 / 6,320
+2026-12-21-release-1.4      release     +58.3      0        +8.3      0         0      9,661 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:

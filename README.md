@@ -5,8 +5,10 @@ a window of 2,048 I/Q samples from the front end, finds the strongest cell by
 correlating against the three primary sync sequences, identifies it from the
 secondary sequence, cancels both sync symbols from the window, and searches the
 residual again, for up to four passes a window. It is one flat ASAP7 block,
-`ncs`, with ten SRAM macros, at 1.125 GHz at the slow corner, configured and
-read over a 500 MHz command and report link.
+`ncs`, with ten SRAM macros, configured and read over a 500 MHz command and
+report link. It comes in two grades with the same logic, outline and pins:
+release 1.3 at 1.125 GHz and release 1.4's grade at 1.25 GHz, both at the
+slow corner.
 
 ![Routed layout](runs/ncs_routed.png)
 
@@ -16,7 +18,44 @@ cells (run 2026-12-20-clock-gates).
 
 ## Status
 
-**Release 1.3, signed off.** Release 1.2's logic goes to masks with the modem,
+**Release 1.4, signed off.** The modem's faster product runs its main clock
+at 1.25 GHz, so release 1.4 adds a speed grade of the block, the
+configuration `ncs_fast`: release 1.3's logic (the RTL with both patch sets)
+implemented afresh from synthesis with `clk` at 800 ps, with its own base
+layers, in release 1.3's outline with its pins, pin order, layers and supply
+pins, so that the modem top takes either grade in the same place (plan,
+section Speed grade at 1.25 GHz). A trial of the present flow at 800 ps
+closed in the flow's own timing with +48.7 ps (run record
+2026-12-21-fast-trial), so no VT, skew, placement or RTL change was needed.
+The grade's changes are its own constraints (`fast/constraints`, with a
+400 ps bound on each Gray pointer bit), its pin file taken from release 1.3,
+a routed ECO step that repairs the slew of `scan_en`'s buffer tree, which
+the first sign-off run failed, an SLVT limit for each unit in its VT check,
+and its spare cells, placed by the project's spare stage on the grade's own
+routed database at a reach of 12 um derived from its slack at 800 ps, with an
+OAI21 in every set, smaller sets for lone points and a reach report (DR-40,
+DR-43, DR-48). The grade's tape-out DEF checksum is `fast/tape-out.sha256`.
+Its review is DR-49 to DR-60 in the design review table.
+
+A whole `signoff run --record` of the grade, built from commit d03026f (the
+release's layout sources), gave SIGNOFF PASS with 29 checks, the frozen check
+against release 1.3's rebuilt final layout and equivalence among them (run
+record 2026-12-21-release-1.4); the grade's figures below come from it, and
+`make fast-views` gave an abstract and pin file equal to release 1.3's with
+the model check passing at SS and FF. `make signoff` now signs off release
+1.3's two configurations, rebuilt to their committed checksums, and the
+grade, whose tape-out database must rebuild to its own. The clean-checkout
+results of the release are in the same run record. `signoff/pending` is
+empty.
+
+Closed: the grade's limits, constraints and pins, its layout from synthesis to
+GDS with spare cells, its review, views and whole sign-off, next to everything
+closed for release 1.3 below. Open: nothing is listed. The spare-cell items
+left are in the plan (27 control registers without a spare flop of their own
+clock and gate within 12 um, five whose fix at the reach would keep less than
+the 40 ps margin). What remains an estimate is named below the table.
+
+**Release 1.3.** Release 1.2's logic goes to masks with the modem,
 so release 1.3 makes the database that goes to masks, the tape-out database:
 release 1.2's routed layout, rebuilt from the committed sources with the
 release build's checksum, with 539 spare cells added by a scripted stage
@@ -44,52 +83,58 @@ figures below come from them. Release 1.3 is commit 7be9d8b (tag v1.3). Its
 clean checkout gave SIGNOFF PASS for both configurations with `make signoff`,
 lock and record included, in 89 minutes, with every final DEF byte-identical
 to the recorded build's, its views passed their checks with `make views`, and
-`signoff run signoff/ncs_metal1.toml --release` passed on that build; later
-commits add that record and documents only. `make signoff` now signs off these two
-configurations; release 1.1 and its ECO, release 1.2, are signed off by `make
-signoff-1.2` and from their tags, v1.1 (commit 739d1b7) and v1.2 (commit
+`signoff run signoff/ncs_metal1.toml --release` passed on that build. `make
+signoff` still signs off both configurations, and the layout scripts that
+release 1.4 changed rebuild them to their committed checksums; release 1.1 and
+its ECO, release 1.2, are signed off by `make signoff-1.2` and from their tags, v1.1 (commit 739d1b7) and v1.2 (commit
 864dfd4). Release 1.0 is commit 9cf01dc (tag v1.0). `signoff/pending` is
 empty.
 
-Closed: specification with ABORT and the revision field, review table, model
-and cases, RTL at LAGS 4 with both patch sets, bench and its patches, unit
-benches, coverage, mutants, constraints in both modes, floorplan, power grid,
-scan, placement, clock tree with its gates, routing, the functional ECO of
-release 1.2, the spare cells and the metal ECO, GDS, hand-off views with their
-timing-model check, the power goal and the whole sign-off of both release 1.3
-configurations. Open: nothing is listed. What remains an estimate is named
-below the table.
+Closed for release 1.3: specification with ABORT and the revision field,
+review table, model and cases, RTL at LAGS 4 with both patch sets, bench and
+its patches, unit benches, coverage, mutants, constraints in both modes,
+floorplan, power grid, scan, placement, clock tree with its gates, routing, the
+functional ECO of release 1.2, the spare cells and the metal ECO, GDS, hand-off
+views with their timing-model check, the power goal and the whole sign-off of
+both release 1.3 configurations.
 
-| Target (specification) | Limit | Release 1.2 | Release 1.3 (tape-out database and metal ECO) |
+![Routed layout of the 1.25 GHz grade](runs/ncs_fast_routed.png)
+
+The grade's tape-out database: the same macros, pins and grid as release 1.3,
+its own cells and wiring, fill in the free rows (run record
+2026-12-21-release-1.4).
+
+| Target (specification) | Limit | Release 1.3 (1.125 GHz; tape-out database and metal ECO) | Release 1.4, 1.25 GHz grade (tape-out database) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.9 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +51.8 ps worst setup slack | +51.9 ps tape-out database, +51.5 ps metal ECO (sign-off, extracted) |
-| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF), +23.7 ps at SS | +7.5 ps worst (FF), +24.0 ps at SS, on both |
-| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes | met in both modes, both layouts |
-| Scan shift | 100 MHz | +133.7 ps setup at SS; 8 chains shift intact | +133.7 ps setup at SS; 8 chains shift intact, 26 spare flops outside them |
-| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles | 19,255 cycles |
-| Results against the model | bit-exact | exact in 12 runs, RTL and both netlists | exact in 12 runs with the revision read in every STATUS, RTL and both netlists |
-| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF) | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros and spares |
-| Power on the workload | none; project goal at most 56 mW | 47.95 mW | 47.99 mW on both (28.8 mW macros) |
-| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | the same, start layout kept |
-| Cells | about 50,000 placed | 58,338 synthesized afresh, 62,575 placed | 63,114 placed (539 spares added, none moved); metal ECO: none added, moved or resized, 7 spares used |
-| SLVT share | at most 32% | 7.6% | 8.1% of placed cells |
-| Signal layers | M1 to M7 | M2 to M7; 142 nets rerouted | M2 to M7 used; 157 nets rerouted for the spares, 25 by the metal ECO, which changed M2 to M7 and V1 to V6 and no base layer |
-| Static IR drop | 3% a rail | 0.47% | 0.47% on both; 1% kept for the block, 2% left to the top |
-| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean | 0 violations; LVS clean with the macros as black boxes, both layouts |
-| Equivalence | final netlist equal to its reference | equal to the patched RTL synthesized afresh | tape-out database equal to release 1.2's patched RTL; metal ECO equal to the twice-patched RTL, both synthesized afresh |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 98.9%; 27 of 30, 15 of 20 | 99.1%, 98.9%; 27 of 30, 15 of 20 (twice-patched RTL and bench) |
+| Main clock at SS, 0.63 V, 100 C | 888.9 ps or 800 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +51.9 ps tape-out database, +51.5 ps metal ECO (sign-off, extracted) | +58.3 ps at 800 ps (sign-off, extracted) |
+| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF), +24.0 ps at SS, on both | +8.3 ps worst (FF), +24.7 ps at SS |
+| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes, both layouts | met in both modes; Gray pointer bits also within 400 ps |
+| Scan shift | 100 MHz | +133.7 ps setup at SS; 8 chains shift intact, 26 spare flops outside them | +140.1 ps setup at SS; 8 chains shift intact, 31 spare flops outside them |
+| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles (17.1 us) | 19,255 cycles (15.4 us) |
+| Results against the model | bit-exact | exact in 12 runs with the revision read in every STATUS, RTL and both netlists | the same 12 runs, RTL and both netlists |
+| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros and spares | 251.7 and 20.3 ps at SS (154.0 and 18.5 ps at FF), over every sink |
+| Power on the workload | none; project goal at most 56 mW, 62 mW for the grade | 47.99 mW on both (28.8 mW macros) | 51.45 mW (29.8 mW macros) |
+| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | release 1.3's die, pins, pin order and supply pins; abstract and pin file equal |
+| Cells | about 50,000 placed | 63,114 placed (539 spares); metal ECO: none added, moved or resized, 7 spares used | 59,230 synthesized, 64,208 placed (580 spares) |
+| SLVT share | at most 32% | 8.1% of placed cells | 11.4% of placed cells, each unit under 30% |
+| Signal layers | M1 to M7 | M2 to M7 used; 157 nets rerouted for the spares, 25 by the metal ECO, which changed M2 to M7 and V1 to V6 and no base layer | M2 to M7 used |
+| Static IR drop | 3% a rail | 0.47% on both; 1% kept for the block, 2% left to the top | 0.52%; 1% kept for the block, 2% left to the top |
+| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean with the macros as black boxes, both layouts | 0 violations; LVS clean with the macros as black boxes |
+| Equivalence | final netlist equal to its reference | tape-out database equal to release 1.2's patched RTL; metal ECO equal to the twice-patched RTL, both synthesized afresh | equal to the twice-patched RTL synthesized at 800 ps |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 98.9%; 27 of 30, 15 of 20 (twice-patched RTL and bench) | 99.1%, 98.9%; 27 of 30, 15 of 20 (the same RTL and bench) |
 
-The release 1.2 column is from run record 2026-12-20-abort-eco, the release
-1.3 column from run record 2026-12-20-release-1.3. Timing through the fakeram
-macros rests on their typical-only views with a 10% derate, so those paths
-are estimates. The kit has no layout of the macros, so DRC and LVS take them
-as black boxes. The power check adds the macros' stated power to what their
-views give, so power and drop are estimates taken at more than the stated
-macro power. The eight surviving mutants are release 1.1's, in units that
-neither ECO touched. The timing-model check holds both models of release 1.3
-within its 3 ps tolerance (integration notes, Timing models), and the earliest
-clock-to-output of the models, which the top's hold budget on the report link
-uses, is traced back to release 1.0 in run record
+The release 1.3 column is from run record 2026-12-20-release-1.3, the grade's
+from run record 2026-12-21-release-1.4. Timing through the fakeram macros
+rests on their typical-only views with a 10% derate, so those paths are
+estimates; at 800 ps they keep over 400 ps of setup slack at SS (DR-49). The
+kit has no layout of the macros, so DRC and LVS take them as black boxes. The
+power check adds the macros' stated power to what their views give, and the
+stated figures are those of 1.125 GHz, so power and drop are estimates, the
+grade's a little low in the macros (DR-55). The eight surviving mutants are
+release 1.1's, in units that neither ECO touched. The timing-model check
+holds the models of both grades within its 3 ps tolerance (integration
+notes), and the earliest clock-to-output of the models, which the top's hold
+budget on the report link uses, is traced back to release 1.0 in run record
 2026-12-20-clock-to-output.
 
 ## Using the repository
@@ -101,10 +146,11 @@ The test command, which CI runs from a clean checkout, is
 It runs the model's tests and checks the generated tables and cases, runs the
 unit testbenches and the sign-off function checks (bench, coverage, mutants)
 of release 1.1 and of release 1.3's twice-patched sources, the ABORT unit
-bench, the bench from an all-ones start, synthesis, the layout flow through placement with its
-floorplan and scan check, the equivalence check of the placed netlist against
-the RTL, and `signoff run --early` on the placed layout. It takes about 20
-minutes on 8 threads.
+bench, the bench from an all-ones start, and for the 1.25 GHz grade its
+synthesis, the layout flow through placement with its floorplan and scan
+check, the equivalence check of the placed netlist against the RTL, and
+`signoff run --early` on the placed layout. It takes about 20 minutes on 8
+threads.
 
     make signoff
 
@@ -116,15 +162,19 @@ metal1-final`). On each of the last two layouts it runs the project's own
 checks (equivalence, clock insertion and skew over every sink, SLVT share,
 floorplan and scan targets, a scan shift through every chain, and a
 four-state reset check) and a whole `signoff run` of `signoff/ncs_spare.toml`
-and `signoff/ncs_metal1.toml`. It takes about 90 minutes. `make signoff-1.2`
-signs off release 1.1 and release 1.2 as before. The scripts are described in
+and `signoff/ncs_metal1.toml`. It then builds the 1.25 GHz grade from
+synthesis to its tape-out database with spares (`make fast-final`), checks it
+against its checksum, runs the same project checks on it and a whole `signoff
+run` of `signoff/ncs_fast.toml`. `make signoff-1.2` signs off release 1.1 and
+release 1.2 as before. The scripts are described in
 `scripts/README.rst` and `flow/README.rst`, and the ECOs in `eco/README.rst`.
 `make views` then writes the hand-off views (abstract LEF, Liberty at SS and
 FF, netlist, SPEF, SDC of both modes, GDS and the pin placement) of the metal
 ECO's layout into `build/metal1/views`, checks them against the RTL's ports,
 and holds each timing model to the routed block's own port slacks at its
-corner.
-`doc/integration.rst` tells the modem top how to use them.
+corner. `make fast-views` does the same for the grade into
+`build/fast/spare/views`, and fails unless its abstract and pin file equal
+release 1.3's. `doc/integration.rst` tells the modem top how to use them.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 four tools for synthesis, place and route, simulation and equivalence, which
@@ -142,7 +192,8 @@ the committed files.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout scripts and their make rules |
 | `scripts/` | project checks, pictures, content stamps |
-| `signoff/` | sign-off configurations (release 1.1, its ECO, the tape-out database and the metal ECO), locked limits, pending list |
+| `signoff/` | sign-off configurations (release 1.1, its ECO, the tape-out database, the metal ECO and the 1.25 GHz grade), locked limits, pending list |
+| `fast/` | the 1.25 GHz grade: its constraints, settings, pin file, design file, make includes and tape-out checksum |
 | `eco/` | release 1.2's and 1.3's patches to the frozen RTL and bench, release 1.2's patch logic and unit bench, the release checksums, make rules |
 | `tools/` | tool-specific scripts and make include |
 | `runs/` | run table and records |
