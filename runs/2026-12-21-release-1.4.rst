@@ -115,9 +115,38 @@ The five are ``u_sss.sss_low_gain`` and ``cand_nid1`` bits 1, 2, 7 and 8. With
 the nearest AO21 of their own cluster four of them keep less than 40 ps, the
 lowest +23.4 ps.
 
+Clean checkout of the release
+-----------------------------
+
+Release 1.4 is commit 7b41e8b (tag v1.4). A clean clone of it, with
+``build/`` linked to an empty folder under ``/var/cache``, ran ``make signoff``
+at 8 threads in 120 minutes and passed. Every checksum gate passed, and the
+rebuilt DEFs were byte-identical to the recorded builds (release 1.1
+6c772ec5, release 1.2 59e49ed3, release 1.3's tape-out database 7f9caf9b and
+metal ECO c24086ae, the grade's tape-out database 2eeb4474). The project's
+checks passed on all three layouts, and sign-off gave:
+
+::
+
+    SIGNOFF PASS ncs_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ncs_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ncs_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's figures equalled the recorded run's (setup +58.3 ps, hold +8.3 ps,
+51.45 mW), and the record check passed with lock. On the same build ``make
+fast-views`` passed: release 1.3's views and the grade's were written and
+checked against the RTL's ports, the grade's abstract and pin file equal
+release 1.3's, and the model checks passed at SS and FF (largest
+differences 1.9 and 0.7 ps for the grade, 1.8 and 1.9 ps for release 1.3).
+``signoff run signoff/ncs_fast.toml --release`` then passed on that build
+(SIGNOFF PASS, 30 checks, the report marked release, 37 minutes).
+``.ci/run`` passed on a clean clone of the same commit with an empty ``HOME``
+in 17 minutes, with the grade's synthesis, placement, floorplan and scan
+check, placed equivalence and ``--early`` run in place of release 1.1's.
+
 Not run
 -------
 
 No metal ECO was made on the grade. The drop with the macros' stated figures
 scaled to the clock was reasoned (DR-55), not run. The build was repeated only
-as the clean checkout of the release.
+as the clean checkout of the release. No top was built around either grade.

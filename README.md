@@ -44,9 +44,14 @@ record 2026-12-21-release-1.4); the grade's figures below come from it, and
 `make fast-views` gave an abstract and pin file equal to release 1.3's with
 the model check passing at SS and FF. `make signoff` now signs off release
 1.3's two configurations, rebuilt to their committed checksums, and the
-grade, whose tape-out database must rebuild to its own. The clean-checkout
-results of the release are in the same run record. `signoff/pending` is
-empty.
+grade, whose tape-out database must rebuild to its own. Release 1.4 is commit
+7b41e8b (tag v1.4). Its clean checkout gave SIGNOFF PASS for all three
+configurations with `make signoff`, lock and record included, in 120 minutes,
+with every checksum gate passing and every final DEF byte-identical to the
+recorded builds'. On that build `make fast-views` and `signoff run
+signoff/ncs_fast.toml --release` passed, and CI passed on a clean clone in 17
+minutes (run record 2026-12-21-release-1.4). Later commits add that record and documents only.
+`signoff/pending` is empty.
 
 Closed: the grade's limits, constraints and pins, its layout from synthesis to
 GDS with spare cells, its review, views and whole sign-off, next to everything
@@ -165,8 +170,8 @@ four-state reset check) and a whole `signoff run` of `signoff/ncs_spare.toml`
 and `signoff/ncs_metal1.toml`. It then builds the 1.25 GHz grade from
 synthesis to its tape-out database with spares (`make fast-final`), checks it
 against its checksum, runs the same project checks on it and a whole `signoff
-run` of `signoff/ncs_fast.toml`. `make signoff-1.2` signs off release 1.1 and
-release 1.2 as before. The scripts are described in
+run` of `signoff/ncs_fast.toml`. It takes about two hours. `make signoff-1.2`
+signs off release 1.1 and release 1.2 as before. The scripts are described in
 `scripts/README.rst` and `flow/README.rst`, and the ECOs in `eco/README.rst`.
 `make views` then writes the hand-off views (abstract LEF, Liberty at SS and
 FF, netlist, SPEF, SDC of both modes, GDS and the pin placement) of the metal
