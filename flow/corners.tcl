@@ -5,6 +5,15 @@ set out $::env(FLOW_OUT)
 file mkdir $out/logs
 set_thread_count $threads
 
+# Options of the tool's own, from its hooks when the make include names them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+} else {
+  proc hold_repair_options {} {
+    return {}
+  }
+}
+
 # Slow corner (SS, 0.63 V, 100 C) and fast corner (FF, 0.77 V, 0 C). The
 # macros have a single view, which serves both.
 define_corners slow fast
@@ -81,6 +90,21 @@ proc cell_counts {} {
     }
   }
   list $cells $buffers
+}
+
+# Area of the cells with logic, in um2
+proc cell_area_figure {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  list $area
 }
 
 proc pin_center {iterm} {

@@ -130,9 +130,21 @@ report_clock_figures "after the tree"
 timing_line "after the tree"
 
 # Repair, hold with a margin at both corners
+# A settings file may give cts_hold_margin (ps), or "none" to leave hold to
+# the repair after global route, whose estimate is closer to the routes.
 set hold_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists cts_hold_margin]} {
+  set hold_margin $cts_hold_margin
+}
+# A settings file may aim setup repair here elsewhere (cts_setup_margin, ps)
+set stage_setup_margin $setup_margin
+if {[info exists cts_setup_margin]} {
+  set stage_setup_margin $cts_setup_margin
+}
+repair_timing -setup -setup_margin $stage_setup_margin
+if {$hold_margin ne "none"} {
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+}
 detailed_placement
 optimize_mirroring
 file delete $out/cts/reports/placement.rpt

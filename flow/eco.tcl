@@ -250,7 +250,7 @@ foreach mode {func shift} {
   if {$hold == 0} {
     continue
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   set pins {}
   foreach corner {slow fast} {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner \

@@ -13,10 +13,10 @@ FLOW_PL := $(FLOW_OUT)/place
 # constraints). Both are empty for the released layouts.
 FLOW_GRADE ?=
 FLOW_EXTRA ?=
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/open.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC) $(FLOW_GRADE) $(FLOW_EXTRA)
 FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_REPORT_SDC=$(FLOW_REPORT_SDC) \
-  $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE))
+  $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE)) PNR_HOOKS=$(PNR_HOOKS)
 
 # $(call flow-stage,NAME,SCRIPT,DATABASE,INPUTS): runs SCRIPT unless DATABASE
 # is there and the inputs' content is as in its stamp
@@ -65,8 +65,11 @@ place-detail: place-repair
 place-report: place-detail
 	$(call flow-stage,place-report,flow/report.tcl,$(FLOW_PL)/reports/timing.rpt,$(FLOW_PL)/$(TOP).odb constraints)
 
+# A derivative gives its own targets (utilization, die area, pin order) as
+# FLOW_CHECK_OPTIONS; empty for the released layouts
+FLOW_CHECK_OPTIONS ?=
 FLOW_CHECK_INPUTS = $(FLOW_PL)/$(TOP).def $(FLOW_FP)/1_floorplan.def $(FLOW_PL)/scan_chains.rpt \
-  scripts/check_floorplan.py flow/settings.tcl
+  scripts/check_floorplan.py flow/settings.tcl $(FLOW_GRADE) FLOW_CHECK_OPTIONS=$(subst $(space),:,$(FLOW_CHECK_OPTIONS))
 
 place-check: place-detail
 	@mkdir -p $(FLOW_PL)/reports
@@ -74,7 +77,7 @@ place-check: place-detail
 	  echo "place-check: inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_PL)/reports/floorplan.rpt.stamp; \
-	  python3 scripts/check_floorplan.py --out $(FLOW_OUT) --settings flow/settings.tcl >$(FLOW_PL)/reports/floorplan.rpt 2>&1; \
+	  python3 scripts/check_floorplan.py --out $(FLOW_OUT) --settings flow/settings.tcl $(FLOW_CHECK_OPTIONS) >$(FLOW_PL)/reports/floorplan.rpt 2>&1; \
 	  status=$$?; \
 	  grep -v '^ok' $(FLOW_PL)/reports/floorplan.rpt | sed 's/^/place-check: /'; \
 	  [ $$status -eq 0 ] || exit 1; \

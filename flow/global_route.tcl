@@ -33,8 +33,25 @@ timing_line "global route"
 # Hold keeps a smaller margin here, since the routes are known.
 lassign [cell_counts] cells_routed buffers_routed
 set hold_margin 5
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists route_hold_margin]} {
+  set hold_margin $route_hold_margin
+}
+# A settings file may aim setup repair here elsewhere (route_setup_margin, ps)
+set stage_setup_margin $setup_margin
+if {[info exists route_setup_margin]} {
+  set stage_setup_margin $route_setup_margin
+}
+repair_timing -setup -setup_margin $stage_setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+# A settings file may ask for the recovery of cells kept large or fast on
+# paths with slack (route_recover_power, percent of such paths), within the
+# setup margin
+if {[info exists route_recover_power] && $route_recover_power ne ""} {
+  lassign [cell_area_figure] area_before
+  repair_timing -recover_power $route_recover_power -setup_margin $stage_setup_margin
+  lassign [cell_area_figure] area_after
+  puts [format "flow: power recovery on %s%% of the paths, cell area %.1f to %.1f um2" $route_recover_power $area_before $area_after]
+}
 detailed_placement
 
 log_begin $out/logs/global_route_again.log

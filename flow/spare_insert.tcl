@@ -61,6 +61,12 @@ spare_default spare_lone {
 }
 set points_per_base 100
 set reserve_flops 3
+# With spare_flop_per_gate at 1, a cluster carries flops for each clock and
+# clock gate (or free-running leaf) whose control registers it reaches, beside
+# registers of that group chosen so that each of them has one within the reach
+# less a micron for legalization. At 0 (release 1.3 and the grade), one flop
+# for each clock, beside the nearest register of that clock.
+spare_default spare_flop_per_gate 0
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L
 set reserve_anchors {u_seq.state[0] u_link.rpt_valid}
@@ -303,6 +309,44 @@ proc gated {net} {
   error "clock tree deeper than 32 above [$net getName]"
 }
 
+# Clock port and first clock gate above a clock net: {port gate}, the gate
+# empty for a free-running leaf
+proc clock_source {net} {
+  set gate {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [list [[lindex $ports 0] getName] $gate]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$gate eq ""} {
+        set gate [$driver getName]
+      }
+      set net [pin_net $driver CLK]
+      continue
+    }
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return {}
+    }
+    set net $input
+  }
+  error "clock tree deeper than 32 above [$net getName]"
+}
 # Contents
 # Each cluster has the base set; the clusters nearest the sequencer's state
 # register and the link's report flag each take a reserve set as well.
@@ -398,8 +442,52 @@ foreach cluster $clusters {
     }
   }
   set flop_list {}
-  foreach clock [lsort [dict keys $nearest_on]] {
-    lappend flop_list [list $clock [lindex [dict get $nearest_on $clock] 1]]
+  if {!$spare_flop_per_gate} {
+    foreach clock [lsort [dict keys $nearest_on]] {
+      lappend flop_list [list $clock [lindex [dict get $nearest_on $clock] 1]]
+    }
+  } else {
+    # Groups by clock and gate; in each, flops beside the registers that
+    # cover the most registers not yet covered, the one nearest the centre
+    # first among equals
+    set groups {}
+    foreach i $reached {
+      lassign [lindex $points $i] px py name
+      if {![dict exists $registers $name]} {
+        continue
+      }
+      set inst [dict get $registers $name]
+      set flop_name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $flop_clock $flop_name]} {
+        continue
+      }
+      set gate [lindex [clock_source [pin_net $inst CLK]] 1]
+      set key [list [dict get $flop_clock $flop_name] [expr {$gate eq "" ? "free" : $gate}]]
+      dict lappend groups $key [list $px $py $inst [expr {abs($px - $cx) + abs($py - $cy)}]]
+    }
+    set cover [expr {$spare_reach - 1.0}]
+    foreach key [lsort [dict keys $groups]] {
+      set group [lsort -real -index 3 [dict get $groups $key]]
+      set open [lsearch -all $group *]
+      while {[llength $open]} {
+        set best {}
+        foreach candidate $group {
+          lassign $candidate x y
+          set covered {}
+          foreach j $open {
+            lassign [lindex $group $j] qx qy
+            if {abs($qx - $x) + abs($qy - $y) <= $cover} {
+              lappend covered $j
+            }
+          }
+          if {$best eq "" || [llength $covered] > [llength [lindex $best 1]]} {
+            set best [list [lindex $candidate 2] $covered]
+          }
+        }
+        lappend flop_list [list [lindex $key 0] [lindex $best 0]]
+        set open [lmap j $open {expr {$j in [lindex $best 1] ? [continue] : $j}}]
+      }
+    }
   }
   if {![llength $flop_list]} {
     lappend flop_list {clk free}
@@ -641,42 +729,6 @@ if {[info exists ::env(SPARE_SPEF)] && $::env(SPARE_SPEF) ne ""} {
 # Reach of each control point to its own cluster's gates and, for a register,
 # to the nearest spare flop that it can use: one of its clock that runs free
 # or sits behind the register's own clock gate
-proc clock_source {net} {
-  set gate {}
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set ports [$net getBTerms]
-    if {[llength $ports]} {
-      return [list [[lindex $ports 0] getName] $gate]
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      if {$gate eq ""} {
-        set gate [$driver getName]
-      }
-      set net [pin_net $driver CLK]
-      continue
-    }
-    set input {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return {}
-    }
-    set net $input
-  }
-  error "clock tree deeper than 32 above [$net getName]"
-}
 proc place_of {inst} {
   global dbu
   lassign [centre $inst] x y
@@ -742,6 +794,11 @@ for {set i 0} {$i < [llength $points]} {incr i} {
       if {$source_clock ne $clock || ($source_gate ne "" && $source_gate ne $register_gate)} {
         continue
       }
+      # With a flop for every gate, only one of the register's own gate (or
+      # free-running for a free-running register) counts
+      if {$spare_flop_per_gate && $source_gate ne $register_gate} {
+        continue
+      }
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$flop_distance eq "" || $distance < $flop_distance} {
         set flop_distance $distance
@@ -787,7 +844,11 @@ set report [open $reports/spare_reach.rpt w]
 puts $report "Reach of the spare cells from each control point ([file tail $::env(SPARE_START)])"
 puts $report ""
 puts $report [format "Distances in um, Manhattan between cell centres after legalization; reach %.1f um." $spare_reach]
-puts $report "A spare flop serves a register of its own clock when it runs free or sits behind the register's clock gate."
+if {$spare_flop_per_gate} {
+  puts $report "A spare flop serves a register of its own clock and gate: behind the register's clock gate, or free-running for a free-running register."
+} else {
+  puts $report "A spare flop serves a register of its own clock when it runs free or sits behind the register's clock gate."
+}
 if {[llength $register_slacks]} {
   puts $report [format "Setup slack in ps at SS on %s, at D (ENA of a clock gate). A fix in front of D costs %.0f ps and %.1f ps a um," \
     [file tail $::env(SPARE_SPEF)] $fix_gate_ps $fix_ps_per_um]

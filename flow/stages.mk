@@ -57,7 +57,9 @@ CLOCK_CHECK = $(FLOW_ENV) $(PNR) -exit scripts/clock_check.tcl
 # A grade may give further options, such as a limit for each unit
 VT_SHARE_OPTIONS ?=
 VT_SHARE = python3 scripts/vt_share.py $(FLOW_FINAL)/$(TOP).def $(addprefix --lef ,$(FLOW_LEFS)) $(VT_SHARE_OPTIONS)
-OUTLINE_CHECK = python3 scripts/outline_check.py $(FLOW_FP)/1_floorplan.def $(addprefix --lef ,$(FLOW_LEFS))
+# A derivative gives its own outline targets
+OUTLINE_CHECK_OPTIONS ?=
+OUTLINE_CHECK = python3 scripts/outline_check.py $(FLOW_FP)/1_floorplan.def $(addprefix --lef ,$(FLOW_LEFS)) $(OUTLINE_CHECK_OPTIONS)
 
 gds: finish
 	$(call flow-check,gds,$(GDS_MERGE),$(FLOW_FINAL)/reports/gds.rpt,$(FLOW_FINAL)/$(TOP).def scripts/gds_merge.py)
@@ -71,7 +73,7 @@ vt-share: finish
 	$(call flow-check,vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py VT_SHARE_OPTIONS=$(subst $(space),:,$(VT_SHARE_OPTIONS)))
 
 outline-check: floorplan-outline
-	$(call flow-check,outline-check,$(OUTLINE_CHECK),$(FLOW_FP)/reports/outline.rpt,$(FLOW_FP)/1_floorplan.def scripts/outline_check.py)
+	$(call flow-check,outline-check,$(OUTLINE_CHECK),$(FLOW_FP)/reports/outline.rpt,$(FLOW_FP)/1_floorplan.def scripts/outline_check.py OUTLINE_CHECK_OPTIONS=$(subst $(space),:,$(OUTLINE_CHECK_OPTIONS)))
 
 # Timing, limits and clocks of the routed layout in sign-off
 signoff-route: final

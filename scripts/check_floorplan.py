@@ -286,7 +286,7 @@ def origins(design, net, cache, domains):
     return cache[net]
 
 
-def check_floorplan_figures(check, settings, floorplan):
+def check_floorplan_figures(check, settings, floorplan, die_area_max=None):
     core = core_box(floorplan)
     cells = sum(m["width"] * m["height"] for c in floorplan.components.values()
                 for m in [floorplan.masters[c["master"]]]
@@ -302,6 +302,9 @@ def check_floorplan_figures(check, settings, floorplan):
           f"{core[3] - core[1]:.3f} um, die {die_width:.3f} x {die_height:.3f} um")
     check.figure("utilization at the floorplan", f"{utilization:.2f} %",
                  abs(utilization - UTILIZATION[0]) <= UTILIZATION[1], f"{UTILIZATION[0]} +- {UTILIZATION[1]} %")
+    if die_area_max is not None:
+        die_area = die_width * die_height
+        check.figure("die area", f"{die_area:.1f} um2", die_area <= die_area_max, f"at most {die_area_max} um2")
     check.figure("aspect ratio of the outline", f"{aspect:.4f}",
                  abs(aspect - ASPECT_RATIO[0]) <= ASPECT_RATIO[1], f"{ASPECT_RATIO[0]} +- {ASPECT_RATIO[1]}")
     check.figure("utilization setting", settings["utilization"],
@@ -443,6 +446,31 @@ def edge_of(design, place):
     if die[3] - y <= tolerance:
         return "north"
     return "inside"
+
+
+def check_pin_order(check, design, reference):
+    """Each edge's ports in the order of a reference pin file (port,direction,edge,layer,x_um,y_um)."""
+    wanted = collections.defaultdict(list)
+    with open(reference) as handle:
+        for line in handle:
+            fields = line.strip().split(",")
+            if line.startswith("#") or fields[0] == "port" or len(fields) < 6:
+                continue
+            wanted[fields[2]].append((float(fields[4] if fields[2] in ("north", "south") else fields[5]), fields[0]))
+    found = collections.defaultdict(list)
+    for name, port in design.ports.items():
+        if port["use"] in ("POWER", "GROUND") or port["place"] is None:
+            continue
+        edge = edge_of(design, port["place"])
+        found[edge].append((port["place"][0] if edge in ("north", "south") else port["place"][1], name))
+    for edge in sorted(set(wanted) | set(found)):
+        expected = [name for _, name in sorted(wanted[edge])]
+        placed = [name for _, name in sorted(found[edge])]
+        first = next((i for i, (a, b) in enumerate(zip(expected, placed)) if a != b), None)
+        detail = f"{len(placed)} ports" + (f", first difference at position {first}: {placed[first]} for {expected[first]}"
+                                           if first is not None else "")
+        check.figure(f"port order on the {edge} edge", detail, expected == placed,
+                     f"{len(expected)} ports in the order of {os.path.basename(reference)}")
 
 
 def check_ports(check, design, layout):
@@ -685,13 +713,17 @@ def read_chains_report(path):
 
 
 def main():
-    global site_figures
+    global site_figures, UTILIZATION
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, help="the flow's output folder, such as build/ncs")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--placed", help="placed DEF (default OUT/place/ncs.def)")
     parser.add_argument("--floorplan", help="floorplan DEF (default OUT/floorplan/1_floorplan.def)")
     parser.add_argument("--chains", help="chain report (default OUT/place/scan_chains.rpt)")
+    parser.add_argument("--utilization", type=float,
+                        help=f"target utilization at the floorplan in %% (default {UTILIZATION[0]}, the release outline's)")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
+    parser.add_argument("--pin-order", help="pin file whose order on each edge the ports keep")
     args = parser.parse_args()
     placed = args.placed or os.path.join(args.out, "place", "ncs.def")
     floorplan_def = args.floorplan or os.path.join(args.out, "floorplan", "1_floorplan.def")
@@ -700,6 +732,10 @@ def main():
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: missing {path}")
 
+    if args.utilization is not None:
+        UTILIZATION = (args.utilization, UTILIZATION[1])
+    if args.pin_order and not os.path.exists(args.pin_order):
+        sys.exit(f"check_floorplan: missing {args.pin_order}")
     settings = read_settings(args.settings)
     lefs = settings["cell_lefs"].split() + settings["macro_lefs"].split()
     layers, site, masters = read_lefs(settings["tech_lef"], lefs)
@@ -710,12 +746,14 @@ def main():
     check = Check()
     print(f"Floorplan ({floorplan_def})")
     floorplan = Design(floorplan_def, masters)
-    check_floorplan_figures(check, settings, floorplan)
+    check_floorplan_figures(check, settings, floorplan, args.die_area_max)
 
     print(f"Placed design ({placed})")
     design = Design(placed, masters)
     layout = check_macros(check, design)
     check_ports(check, design, layout)
+    if args.pin_order:
+        check_pin_order(check, design, args.pin_order)
     check_taps(check, design)
     check_layers(check, design, settings, layers)
     print(f"Scan chains ({chains})")

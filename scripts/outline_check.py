@@ -45,7 +45,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float,
+                        help=f"target utilization in %% (default {UTILIZATION[0]:g}, the release outline's)")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
     args = parser.parse_args()
+    utilization_target = (args.utilization, UTILIZATION[1]) if args.utilization is not None else UTILIZATION
 
     text = read(args.def_file)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -97,11 +101,16 @@ def main():
     print(f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
     print(f"standard cells {cells:.1f} um2, macros {macros:.1f} um2")
     misses = 0
-    for label, value, (target, tolerance), unit in (("utilization", utilization, UTILIZATION, " %"),
+    for label, value, (target, tolerance), unit in (("utilization", utilization, utilization_target, " %"),
                                                      ("aspect ratio", aspect, ASPECT_RATIO, "")):
         good = abs(value - target) <= tolerance
         misses += not good
         print(f"{'ok' if good else 'FAIL':4s}  {label} {value:.3f}{unit} (target {target:g} +- {tolerance:g}{unit})")
+    if args.die_area_max is not None:
+        area = (x2 - x1) * (y2 - y1)
+        good = area <= args.die_area_max
+        misses += not good
+        print(f"{'ok' if good else 'FAIL':4s}  die area {area:.1f} um2 (target at most {args.die_area_max:g} um2)")
     return 1 if misses else 0
 
 
