@@ -4,6 +4,8 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQCHECK ?= eqcheck
 TOOL_THREADS ?= 8
+# Layout options of the router's own, which the flow's scripts call
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib
