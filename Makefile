@@ -20,10 +20,11 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/release13.mk
 include fast/fast.mk
+include compact/compact.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function eco-unit metal1-function bench-allones fast-place fast-place-equiv fast-early
+ci: model-check unit function eco-unit metal1-function bench-allones compact-place compact-place-equiv compact-early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function
@@ -76,19 +77,24 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off of release 1.4: release 1.1's layout and release 1.2's ECO
+# Whole sign-off of release 1.5: release 1.1's layout and release 1.2's ECO
 # on it rebuilt from the committed files, then release 1.3's tape-out database
-# with its spare cells and the metal ECO on it, and the 1.25 GHz grade's
-# tape-out database, each with the project's own checks and every check of
-# signoff. Each is run even when an earlier one fails, and the target fails
-# if any did. Releases 1.1 and 1.2 are signed off by signoff-1.2, as at their
-# tags.
-.PHONY: signoff signoff-1.2
-signoff: metal1-final fast-final
+# with its spare cells and the metal ECO on it, the 1.25 GHz grade's and the
+# compact derivative's tape-out databases, each with the project's own checks
+# and every check of signoff. The three chains of layouts are built side by
+# side, each at the flow's pinned thread count. Each sign-off is run even when
+# an earlier one fails, and the target fails if any did. Releases 1.1 and 1.2
+# are signed off by signoff-1.2, as at their tags.
+.PHONY: signoff signoff-1.2 signoff-layouts
+signoff-layouts: metal1-sources
+	@$(MAKE) --no-print-directory -j3 metal1-final fast-final compact-final
+
+signoff: signoff-layouts
 	@failed=""; \
 	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
 	$(MAKE) --no-print-directory metal1-signoff || failed="$$failed metal1-signoff"; \
 	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
+	$(MAKE) --no-print-directory compact-signoff || failed="$$failed compact-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-1.2: final
