@@ -92,21 +92,6 @@ proc cell_counts {} {
   list $cells $buffers
 }
 
-# Area of the cells with logic, in um2
-proc cell_area_figure {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      continue
-    }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  list $area
-}
-
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [$box xCenter] [$box yCenter]

@@ -15,6 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 # hold keeps the margin of repair after global route.
 set setup_margin 0
 set hold_margin 5
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 set mode_files [dict create func $::env(FLOW_REPORT_SDC) shift constraints/shift.sdc flow $::env(FLOW_SDC)]
 
 # Fillers come in the finish stage, so none may be here yet
@@ -195,10 +198,39 @@ if {[info exists eco_slew_margin] && $eco_slew_margin ne ""} {
   puts $report ""
 }
 
+# Input ports that meet logic
+# Sign-off wants a buffer between every input port and the logic, and repair
+# can move loads onto a port's net past the buffer that stood there. The
+# clock ports feed their trees' roots and are left out.
+proc port_logic_loads {} {
+  set found {}
+  foreach port [get_ports -quiet [all_inputs]] {
+    set name [get_full_name $port]
+    if {$name in {clk fab_clk}} {
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+      if {![string match BUF* [get_property [get_property $pin instance] ref_name]]} {
+        lappend loads [get_full_name $pin]
+      }
+    }
+    if {[llength $loads]} {
+      dict set found $name $loads
+    }
+  }
+  return $found
+}
+read_mode func
+set port_loads [port_logic_loads]
+dict for {name loads} $port_loads {
+  puts "flow: port $name meets logic at [llength $loads] pins ([join $loads {, }])"
+}
+
 # Nothing to do
 # The routed database is copied as it is, so that the later stages see the
 # same file.
-if {$misses == 0 && $electrical_changes == 0} {
+if {$misses == 0 && $electrical_changes == 0 && [dict size $port_loads] == 0} {
   puts $report "no change: every endpoint meets its margin in both modes at both corners"
   puts $report ""
   slack_table $report "Slack read" $before
@@ -269,6 +301,13 @@ foreach mode {func shift} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
     lappend hold_patches $pin
   }
+}
+
+# Each port that meets logic gets a buffer in front of those loads
+set port_buffers 0
+dict for {name loads} [port_logic_loads] {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name eco_port -net_name eco_port
+  incr port_buffers
 }
 
 # Legalize the new and changed cells alone
@@ -371,8 +410,8 @@ foreach name [lsort [dict keys $nets]] {
   }
 }
 global_route -end_incremental
-puts [format "flow: %d cells added, %d resized, %d moved, %d removed, %d hold buffers at pins; %d nets to route again" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $hold_patches] [llength $rerouted]]
+puts [format "flow: %d cells added, %d resized, %d moved, %d removed, %d hold buffers at pins, %d port buffers; %d nets to route again" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $hold_patches] $port_buffers [llength $rerouted]]
 
 # Detailed route
 # On a routed block the router can stop with DRT-1231, a pin without access,
@@ -461,6 +500,7 @@ puts $report "Cells removed: [llength $removed]"
 foreach item [lsort -index 0 $removed] {
   puts $report [format "  %-60s %s" {*}$item]
 }
+puts $report "Buffers put in front of logic that met an input port: $port_buffers"
 puts $report "Hold buffers put in front of pins that hold repair left: [llength $hold_patches]"
 foreach pin $hold_patches {
   puts $report "  $pin"

@@ -43,15 +43,6 @@ if {[info exists route_setup_margin]} {
 }
 repair_timing -setup -setup_margin $stage_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
-# A settings file may ask for the recovery of cells kept large or fast on
-# paths with slack (route_recover_power, percent of such paths), within the
-# setup margin
-if {[info exists route_recover_power] && $route_recover_power ne ""} {
-  lassign [cell_area_figure] area_before
-  repair_timing -recover_power $route_recover_power -setup_margin $stage_setup_margin
-  lassign [cell_area_figure] area_after
-  puts [format "flow: power recovery on %s%% of the paths, cell area %.1f to %.1f um2" $route_recover_power $area_before $area_after]
-}
 detailed_placement
 
 log_begin $out/logs/global_route_again.log

@@ -347,6 +347,27 @@ proc clock_source {net} {
   }
   error "clock tree deeper than 32 above [$net getName]"
 }
+# The free-running register of a clock nearest a place, within the reach
+proc free_register_near {clock x y} {
+  global flop_clock plain_insts dbu spare_reach
+  set best {}
+  dict for {name own} $flop_clock {
+    if {$own ne $clock || ![dict exists $plain_insts $name]} {
+      continue
+    }
+    set inst [dict get $plain_insts $name]
+    lassign [centre $inst] ix iy
+    set distance [expr {abs(double($ix) / $dbu - $x) + abs(double($iy) / $dbu - $y)}]
+    if {$distance > $spare_reach || ($best ne "" && $distance >= [lindex $best 0])} {
+      continue
+    }
+    if {[lindex [clock_source [[$inst findITerm CLK] getNet]] 1] eq ""} {
+      set best [list $distance $inst]
+    }
+  }
+  return [lindex $best 1]
+}
+
 # Contents
 # Each cluster has the base set; the clusters nearest the sequencer's state
 # register and the link's report flag each take a reserve set as well.
@@ -490,7 +511,16 @@ foreach cluster $clusters {
     }
   }
   if {![llength $flop_list]} {
-    lappend flop_list {clk free}
+    if {!$spare_flop_per_gate} {
+      lappend flop_list {clk free}
+    } else {
+      # A cluster of clock gates alone takes a flop only beside a
+      # free-running register of clk within the reach
+      set near [free_register_near clk $cx $cy]
+      if {$near ne ""} {
+        lappend flop_list [list clk $near]
+      }
+    }
   }
   foreach anchor [dict get $reserve_anchor $index] {
     set clock [dict get $flop_clock [string map {\\ {}} [[register $anchor] getName]]]

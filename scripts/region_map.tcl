@@ -56,6 +56,9 @@ foreach name {M2 M3 M4 M5 M6 M7} {
 
 # Gcells
 set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "no gcell grid in $::env(REGION_MAP_DB): not globally routed"
+}
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 if {[llength $grid_x] < 2 || [llength $grid_y] < 2} {
