@@ -15,17 +15,18 @@ set pin_file compact/pins.csv
 # repaired on the placement's estimate gains 10 to 20 ps once wires are laid,
 # so release 1.3's padded ends kept 25 ps of hold at FF on the median. Hold is
 # repaired first after global route, on the ends that miss the margin alone,
-# and the routed ECO finishes it.
+# and the routed ECO finishes it. Sign-off's extraction read hold at FF 2.2 ps
+# under the flow's on the first build, so both aim at 8 ps.
 set cts_hold_margin none
 set hold_missed_only 1
+set route_hold_margin 8
+set eco_hold_margin 8
 # Setup: the trial gained 9 ps from the repaired global route to the routed
-# database, and the flow's routed figure reads about 10 ps under sign-off's,
-# so after the tree and on global routes repair aims at 30 ps, and placement
-# keeps 40.
+# database, and the flow's routed figure read 10 to 14 ps under sign-off's on
+# the grade and on the derivative's first build, so after the tree and on
+# global routes repair aims at 30 ps, and placement keeps 40.
 set cts_setup_margin 30
 set route_setup_margin 30
-# Cells kept large or fast on paths with slack go back, within that aim
-set route_recover_power 100
 
 # Spare cells
 # The reach follows the derivative's own slack at its control registers (plan,
