@@ -200,13 +200,19 @@ if {[info exists eco_slew_margin] && $eco_slew_margin ne ""} {
 
 # Input ports that meet logic
 # Sign-off wants a buffer between every input port and the logic, and repair
-# can move loads onto a port's net past the buffer that stood there. The
-# clock ports feed their trees' roots and are left out.
+# can move loads onto a port's net past the buffer that stood there. A
+# settings file asks for the check with eco_port_buffers; the released
+# layouts predate it and keep their databases. The clock ports feed their
+# trees' roots, and scan_en and test_mode are held by case analysis in
+# function, so those are left out.
 proc port_logic_loads {} {
+  if {![info exists ::eco_port_buffers] || !$::eco_port_buffers} {
+    return {}
+  }
   set found {}
   foreach port [get_ports -quiet [all_inputs]] {
     set name [get_full_name $port]
-    if {$name in {clk fab_clk}} {
+    if {$name in {clk fab_clk scan_en test_mode}} {
       continue
     }
     set loads {}
@@ -221,7 +227,9 @@ proc port_logic_loads {} {
   }
   return $found
 }
-read_mode func
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
+  read_mode func
+}
 set port_loads [port_logic_loads]
 dict for {name loads} $port_loads {
   puts "flow: port $name meets logic at [llength $loads] pins ([join $loads {, }])"
@@ -500,7 +508,9 @@ puts $report "Cells removed: [llength $removed]"
 foreach item [lsort -index 0 $removed] {
   puts $report [format "  %-60s %s" {*}$item]
 }
-puts $report "Buffers put in front of logic that met an input port: $port_buffers"
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
+  puts $report "Buffers put in front of logic that met an input port: $port_buffers"
+}
 puts $report "Hold buffers put in front of pins that hold repair left: [llength $hold_patches]"
 foreach pin $hold_patches {
   puts $report "  $pin"
