@@ -12,7 +12,7 @@ COMPACT_DIR := build/$(COMPACT)
 COMPACT_VARS = RTL_LIST=$(M1_RTL_LIST) SYNTH_DIR=$(COMPACT_DIR)/synth \
   FLOW_NETLIST=$(COMPACT_DIR)/synth/$(TOP).v FLOW_GRADE=compact/settings.tcl FLOW_EXTRA="compact/pins.csv" \
   FLOW_CHECK_OPTIONS="$(COMPACT_CHECK)" OUTLINE_CHECK_OPTIONS="$(COMPACT_OUTLINE)" \
-  $(COMPACT_EXTRA_VARS)
+  VT_SHARE_OPTIONS="--unit-limit 30" $(COMPACT_EXTRA_VARS)
 COMPACT_EXTRA_VARS ?=
 # The floorplan check's targets for the derivative: utilization at the
 # floorplan as the plan derives it, the slot's area, release 1.3's pin order
@@ -130,6 +130,23 @@ compact-chain-join: compact-final
 	  $(PNR) -exit scripts/chain_join.tcl >$(COMPACT_DIR)/whatif/logs/chain_join.log 2>&1 || \
 	  { tail -20 $(COMPACT_DIR)/whatif/logs/chain_join.log; exit 1; }
 	@cat $(COMPACT_DIR)/whatif/chain_join.rpt
+
+# What-if: a spare AO21 in front of a control register in the west strip
+# between the window sets, the derivative's most crowded routing (plan,
+# section "Compact derivative", Closure), routed and timed on the tape-out
+# database and not kept
+COMPACT_FIX_REGISTER ?= u_capture.count[3]
+COMPACT_FIX_CLUSTER ?= c03
+.PHONY: compact-gate-fix
+compact-gate-fix: compact-final
+	@mkdir -p $(COMPACT_DIR)/whatif_gate/logs
+	@FLOW_OUT=$(COMPACT_DIR)/whatif_gate FLOW_GRADE=compact/settings.tcl PNR_HOOKS=$(PNR_HOOKS) \
+	  GATE_FIX_DB=$(COMPACT_TAPEOUT)/final/$(TOP).odb GATE_FIX_SPEF=$(COMPACT_TAPEOUT)/final/$(TOP).spef \
+	  GATE_FIX_REGISTER='$(COMPACT_FIX_REGISTER)' GATE_FIX_CLUSTER=$(COMPACT_FIX_CLUSTER) \
+	  GATE_FIX_OUT=$(COMPACT_DIR)/whatif_gate/gate_fix.rpt \
+	  $(PNR) -exit scripts/gate_fix.tcl >$(COMPACT_DIR)/whatif_gate/logs/gate_fix.log 2>&1 || \
+	  { tail -20 $(COMPACT_DIR)/whatif_gate/logs/gate_fix.log; exit 1; }
+	@cat $(COMPACT_DIR)/whatif_gate/gate_fix.rpt
 
 # Cell area by class of the derivative's tape-out database and of release
 # 1.3's, for the run records

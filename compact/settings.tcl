@@ -21,6 +21,9 @@ set cts_hold_margin none
 set hold_missed_only 1
 set route_hold_margin 8
 set eco_hold_margin 8
+# Repair moved a gate onto fab_rst_n's net past its port buffer on the first
+# build, so the routed ECO puts a buffer in front of such loads
+set eco_port_buffers 1
 # Setup: the trial gained 9 ps from the repaired global route to the routed
 # database, and the flow's routed figure read 10 to 14 ps under sign-off's on
 # the grade and on the derivative's first build, so after the tree and on
