@@ -12,7 +12,8 @@ Classes, from each cell's name as the flow's steps give it and its master:
   sizing           area that repair added or took by resizing synthesized cells
   setup buffers    buffers of setup repair (rebuffer, split) and its remapped gates
   electrical       buffers of slew, capacitance, fanout and length repair
-  port buffers     buffers behind input ports and in front of scan outputs
+  port buffers     buffers behind input ports (the routed ECO's eco_port too) and in
+                   front of scan outputs
   hold buffers     buffers of hold repair, at any stage
   ties             tie cells of the flow's constant nets
   ECO patch        cells of a functional patch (eco_, eco1_)
@@ -36,7 +37,7 @@ RULES = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|clknet|cts_)")),
     ("setup buffers", re.compile(r"^(rebuffer|split|remap|gate_clone|clone)\d*")),
     ("electrical", re.compile(r"^(load_slew|max_cap|max_length|fanout|wire)\d*")),
-    ("port buffers", re.compile(r"^(input|output)\d+$|^scan_out_buffer")),
+    ("port buffers", re.compile(r"^(input|output)\d+$|^scan_out_buffer|^eco_port\d*$")),
     ("ECO patch", re.compile(r"^eco(1_|_)")),
 ]
 ORDER = ["registers", "scan growth", "clock gates", "clock tree", "logic", "sizing", "setup buffers",
