@@ -13,6 +13,20 @@ ncs,setup_slack_ns,0.063617
 ncs,synth_cells,57841
 ncs,timed_endpoints,44142
 ncs,wire_length_um,434086
+ncs_compact,bench_pass_cycles,19255
+ncs_compact,cell_area_um2,9430.3
+ncs_compact,core_area_um2,25238.2
+ncs_compact,die_area_um2,26650
+ncs_compact,excepted_endpoints,4294
+ncs_compact,exceptions,10
+ncs_compact,hold_slack_ns,0.005893
+ncs_compact,max_delays_ns,0.8
+ncs_compact,period_ns,0.8889
+ncs_compact,power_mw,48.0455
+ncs_compact,setup_slack_ns,0.057346
+ncs_compact,synth_cells,58187
+ncs_compact,timed_endpoints,44154
+ncs_compact,wire_length_um,428767
 ncs_eco1,bench_pass_cycles,19255
 ncs_eco1,cell_area_um2,9450.93
 ncs_eco1,core_area_um2,31809.8
