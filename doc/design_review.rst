@@ -805,8 +805,9 @@ were reasoned, not run.
        review; the equivalence check of any later metal ECO
    * - DR-58
      - The plan gave each unit an SLVT budget of 30% of its cells, but only
-       the block's 32% was checked. The units reached 13.9% (``u_peak``) and
-       the top level's cells 18.9%.
+       the block's 32% was checked. On the build that the review read, the
+       units reached 13.9% (``u_peak``) and the top level's cells 18.9%; the
+       release build reads 12.7% and 18.7% (plan, Speed grade at 1.25 GHz).
      - low
      - Fixed: ``scripts/vt_share.py --unit-limit 30`` holds every unit and the
        top level to 30% in the grade's final checks, with the spares counted
@@ -828,3 +829,113 @@ were reasoned, not run.
      - low
      - Fixed: the report gives the step's counts before and after.
      - sign-off's electrical check; the grade's ``route/reports/eco.rpt``
+
+Compact derivative of release 1.5
+---------------------------------
+
+The compact derivative was read by a reviewer who had no part in it, against
+the requirements, the plan's section on the derivative and the derivative's
+limits, settings, pin file and make includes. The reviewer read the first
+routed build of the derivative and a whole sign-off run on it (stopped after
+every check but the record had reported; all passed but the electrical
+check), ran a region map of 24 by 16 cells on the routed database, a routed
+what-if that joins a spare flop to a scan chain, the spare stage's reach
+report, the clock check's report and the pin file against release 1.3's. The
+fixes below changed the hold margins, the routed ECO and the spare stage, so
+the release build differs from the figures read here; the plan and the run
+record of the release give the release build's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-61
+     - The grid over the transform store: the plan named the M9 strap over
+       the store with the wrong supply. At x 187.66 um the M9 strap is
+       ``VSS``, and the store's ``VDD`` comes through its own M7 straps and the
+       M8 straps. Sign-off read its worst ``VDD`` drop, 0.530%, at the store,
+       within the block's 1%.
+     - low
+     - Fixed in the plan (Compact derivative, Power grid), which now gives the
+       measured drop and where it lies.
+     - sign-off's ir check of ``ncs_compact``
+   * - DR-62
+     - The west strip between the window sets is 43.3 um high against 62.8 in
+       release 1.3 and holds the stream's pins, the capture, the aligner, the
+       subtractor and 31% of the transform unit's cells. On the routed
+       database the region map put its cells at 92 to 103% of their tracks,
+       the router's tightest spot read 102%, the first pass of global route
+       overflowed 2,056 tracks before rip-up cleared it, and six spare
+       clusters stand there. A metal fix there may find no room to route.
+     - medium
+     - The outline stays: detailed routing finished with no violation on
+       every build. A routed what-if puts a spare AO21 of a strip cluster in
+       front of a control register there (``make compact-gate-fix``) and
+       gives its nets, violations and slack; the plan names the strip as the
+       derivative's tightest routing.
+     - ``make compact-gate-fix``; the run record of release 1.5
+   * - DR-63
+     - Hold at FF: sign-off read +2.97 ps where the flow's routed report read
+       +5.14 ps, 2.2 ps less, with the routed ECO's margin at 5 ps. Less hold
+       padding leaves less room for that difference.
+     - medium
+     - Fixed: hold repair after global route and in the routed ECO aims at
+       8 ps (``route_hold_margin``, ``eco_hold_margin``).
+     - sign-off's slack check (hold at FF) of ``ncs_compact``; the flow's
+       routed timing report
+   * - DR-64
+     - The run record of the release, the tape-out checksum and sign-off's
+       record row of the derivative did not exist, so sign-off's record
+       check could not pass and a later metal ECO had no start.
+     - medium
+     - Fixed: the recorded sign-off run of the release build,
+       ``compact/tape-out.sha256`` and run record 2026-12-21-release-1.5.
+     - sign-off's record check; ``make compact-checksum``
+   * - DR-65
+     - The power recovery pass on global routes changed no cell (cell area the
+       same before and after), though the plan counted it as a recovery. The
+       plan's calibration of the flow's routed setup against sign-off's quoted
+       the grade's trial (48.7 ps) where the grade's release build read
+       44.5 ps in the flow against 58.3 ps, and the derivative's first build
+       47.1 ps against 57.0 ps.
+     - low
+     - Fixed: the pass is removed from the flow and the settings, and the
+       plan quotes both pairs of figures.
+     - the plan, Compact derivative (Cell area recovery); sign-off's slack
+       check
+   * - DR-66
+     - A cluster that reaches only clock gates got a free-running flop
+       wherever it stood, though no free-running register of ``clk`` lay in
+       its reach; and the plan did not say how far each control register's
+       own spare AO21 is or which registers keep less than 40 ps with a fix.
+     - low
+     - Fixed: such a cluster takes a flop only beside a free-running register
+       of ``clk`` within the reach (``free_register_near`` in the spare stage),
+       and the plan gives the registers under 40 ps and those whose nearest
+       AO21 lies beyond the reach.
+     - the spare stage's reach report (``spare_reach.rpt``)
+   * - DR-67
+     - The chain-join what-if was run on a free-running spare flop, while
+       ``make compact-chain-join`` names a flop behind a clock gate, and the
+       joined layout was not put through the floorplan and scan checks.
+     - low
+     - The make target's flop, behind the peak search's gate, is the one
+       timed in the run record of the release. The joined layout is a
+       what-if and is not kept; the floorplan and scan checks were not run
+       on it, and this row says so.
+     - ``make compact-chain-join``; the run record of release 1.5
+   * - DR-68
+     - Pins, channels and the clock tree gave no failing case: each edge keeps
+       release 1.3's order, the pin pitch on the shortened west edge stays at
+       two tracks or more, and the tree met 350 ps and 80 ps. Sign-off's
+       clocks check does not judge the insertion and skew over every sink;
+       the project's clock check does.
+     - low
+     - None needed: ``scripts/clock_check.tcl`` judges insertion and skew over
+       every sink of ``clk`` on the tape-out database.
+     - the clock check of the derivative's final stage (``clock.rpt``)

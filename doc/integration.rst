@@ -459,3 +459,81 @@ reach, an OAI21 in every set and a smaller set in the nine clusters that
 reach only a few points (plan, section Spare cells of the grade). The grade's
 tape-out database has its own checksum (``fast/tape-out.sha256``), and a metal
 fix of the grade is a release of the grade.
+
+The compact derivative
+----------------------
+
+Release 1.5 adds a derivative of the block for the cost-down product, the
+configuration ``ncs_compact``: release 1.3's logic and clock in a die of 80%
+of release 1.3's area (plan, section Compact derivative). It holds release
+1.3's logic, so its behaviour at the ports, its revision (3), the budgets in
+nanoseconds and the sections above on aborting a window, reset and test hold
+for it unchanged; like the grade, its revision field is base logic. It was
+implemented afresh from synthesis, so its cells, tree, wiring and spares are
+its own, and its tape-out database has its own checksum
+(``compact/tape-out.sha256``). ``make compact-views`` writes its views into
+``build/compact/spare/views`` and checks them as ``make views`` does.
+
+What stays the same for the top:
+
+* Each port keeps release 1.3's edge, layer and order along its edge: the
+  sample stream on the west edge, the command and report link on the north
+  edge, the scan and test pins on the south edge. A top keeps the order of its
+  channels to the block.
+* The layers are M1 to M7 for signals and M8 and M9 for supply, with the
+  supply pins on the M8 and M9 straps; ``fab_clk`` runs at 500 MHz, ``clk`` at
+  888.9 ps, and the crossings, resets and test mode are as above.
+* The port budgets (the stream's 330 ps, the link's 0.9 ns) and the function.
+
+What differs:
+
+=============================  ==================================  ==================================
+View or figure                 Release 1.3                         Compact derivative
+=============================  ==================================  ==================================
+Outline (die)                  216.216 x 154.440 um, 33,392 um2    193.158 x 137.970 um, 26,650 um2
+Pin places                     release 1.3's pin file              ``compact/pins.csv``: the same
+                                                                   order on each edge, spans west
+                                                                   46.32 to 89.64, north 124.83 to
+                                                                   191.16, south 83.43 to 127.32 um
+``clk``, ``rst_n`` pins        west edge at y 77.24, 77.05 um      west edge at y 68.41, 68.27 um
+``fab_clk``, ``fab_rst_n``     north edge at x 137.34, 137.44 um   north edge at x 128.12, 128.22 um
+Abstract (``ncs.lef``)         release 1.3's                       its own outline, pins and
+                                                                   blockages
+Supply pins (M9 x, M8 y, um)   20 of each net on M9, 14 on M8;     the same widths and pitch: M9
+                               ``VDD`` 7.26 + 10.8 k, ``VSS``      ``VDD`` k = 0 to 16, ``VSS`` 0
+                               4.06 + 10.8 k                       to 17; M8 ``VDD`` 0 to 11,
+                                                                   ``VSS`` 0 to 12
+Liberty, netlist, SPEF, GDS    release 1.3's layout                the derivative's own layout
+``clk`` insertion, skew at SS  246.0 ps, 23.3 ps                   242.8 ps, 27.4 ps
+``clk`` insertion, skew at FF  151.0 ps, 17.3 ps                   146.7 ps, 16.3 ps
+``clk`` reference register     ``u_aligner.bcast_sum[72]``         ``u_corr.g_sector[0].g_lag[3]``
+                                                                   ``.u_lane.quad_re[33]``
+``clk`` early, late at SS      209.6, 250.1 ps (mean 229.8)        206.6, 248.2 ps (mean 227.4)
+``clk`` early, late at FF      125.9, 147.4 ps (mean 136.7)        125.1, 147.3 ps (mean 136.2)
+``fab_clk`` reference          ``u_link.u_cmd_fifo.store[2][4]``   ``u_link.u_cmd_fifo.store[2][25]``
+``fab_clk`` early, late, SS    76.7, 93.7 ps (mean 85.2)           72.8, 89.6 ps (mean 81.2)
+``fab_clk`` early, late, FF    44.7, 53.1 ps (mean 48.9)           43.2, 51.6 ps (mean 47.4)
+earliest clock-to-output       147.3 ps SS, 82.9 ps FF             145.5 ps SS, 82.1 ps FF
+reset bound for the models     735 ps SS, 760 ps FF                738 ps SS, 762 ps FF
+power on the workload          47.99 mW                            48.05 mW (28.8 mW macros)
+spare cells                    539 in 18 clusters, 15 um reach     589 in 19 clusters, 15 um
+                                                                   reach, a flop for every clock
+                                                                   gate within it
+=============================  ==================================  ==================================
+
+The clock figures are from the derivative's views and tape-out database
+(run record 2026-12-21-release-1.5). A top that holds the derivative
+balances its ``clk`` tree to the derivative's mean arrival, 2.4 ps earlier
+at SS and 0.5 ps earlier at FF than release 1.3's, and its ``fab_clk`` tree
+4.0 ps earlier at SS and 1.5 ps earlier at FF. The earliest clock-to-output
+is 1.8 ps earlier at SS than in release 1.3.
+
+The timing model at FF held within 1.8 ps of the routed block. At SS the
+model check fails at one port: the model's setup at ``smp_valid`` is 6.8 ps
+more pessimistic than the routed block (201.9 against 195.1 ps of slack in
+the check's small top), over the check's 3 ps; every other port agrees within
+1.1 ps. A pessimistic model costs the top slack and hides no miss, and
+``smp_valid`` keeps about 195 ps at SS in either. The cause is open (run
+record 2026-12-21-release-1.5): the path runs through two inverters that
+drive 21 and 19 pins of the capture logic at slews near 106 ps, and the
+model's table rises faster with the port's slew than the block does.

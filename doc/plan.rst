@@ -881,13 +881,14 @@ the period by using more SLVT on them (44% of the path cells against 33% at
   where ``scan_en`` and ``test_mode`` are held low and the timer adds a
   multi-input switching delay. Each stays inside the margin.
 * SLVT is budgeted unit by unit. The limit is 32% of the block's cells, about
-  20,500 of 64,200. The spare gates are SLVT by rule (450 cells), and each
+  20,500 of 64,200. The spare gates are SLVT by rule (427 cells), and each
   unit, and the tree and repair cells at the top level, may use 30% of its
   own cells, so that the block stays under the limit whatever the mix
-  (0.30 x 63,605 + 450 = 19,532). Repair chooses the flavour by slack within
+  (0.30 x 63,628 + 427 = 19,515). Repair chooses the flavour by slack within
   that. The grade's VT check (``scripts/vt_share.py --unit-limit 30``, run
   by the final checks) holds every unit to its budget, and no unit came near
-  it (table below, tape-out database of the release build).
+  it (table below: the VT check of the release build's tape-out database,
+  ``build/fast/spare/final``, whose DEF has the committed checksum 2eeb4474).
 * ``pick`` drives its 69 loads through two SLVT stages, and its paths are
   8.5 ps behind the worst, so neither a larger drive nor an RTL copy of the
   register is called for.
@@ -911,19 +912,19 @@ later builds have no such cell, and the step found nothing to change.
 ==================================  ======  ==========  =====  =======
 Unit                                Cells   SLVT cells  Share  Budget
 ==================================  ======  ==========  =====  =======
-``u_corr``                          25,220  3,301       13.1%  7,566
-``u_xform``                         8,597   1,153       13.4%  2,579
-``u_sss``                           8,548   507         5.9%   2,564
-top level (tree, repair, ports)     6,697   1,268       18.9%  2,009
-``u_window``                        3,289   6           0.2%   986
-``u_peak``                          3,121   433         13.9%  936
-``u_link``                          2,520   22          0.9%   756
-``u_aligner``                       2,402   276         11.5%  720
-``u_seq``                           1,491   118         7.9%   447
-``u_subtract``                      1,385   85          6.1%   415
-``u_capture``, ``u_rst_main``       335     6           1.8%   100
-spare cells                         609     450         73.9%  by rule
-all                                 64,214  7,625       11.9%  20,548
+``u_corr``                          25,285  3,171       12.5%  7,586
+``u_xform``                         8,628   1,118       13.0%  2,588
+``u_sss``                           8,540   547         6.4%   2,562
+top level (tree, repair, ports)     6,673   1,251       18.7%  2,002
+``u_window``                        3,296   8           0.2%   989
+``u_peak``                          3,119   397         12.7%  936
+``u_link``                          2,514   20          0.8%   754
+``u_aligner``                       2,372   170         7.2%   712
+``u_seq``                           1,491   112         7.5%   447
+``u_subtract``                      1,376   70          5.1%   413
+``u_capture``, ``u_rst_main``       334     5           1.5%   100
+spare cells                         580     427         73.6%  by rule
+all                                 64,208  7,296       11.4%  19,515
 ==================================  ======  ==========  =====  =======
 
 The grade keeps at least 40 ps of setup slack at SS at sign-off, as the
@@ -990,3 +991,277 @@ spare cells in all. The reach report gives, for every control point, the
 distance to its own cluster's nearest gate and AO21, and for each register the
 nearest spare flop that it can use, one of its clock that runs free or sits
 behind its own gate (DR-40).
+
+Compact derivative
+------------------
+
+Release 1.5 is a derivative of the block for the modem's cost-down product,
+whose slot gives the searcher 80% of release 1.3's area: at most 26,714 um2
+against 33,392, still 1.4 to 1, with the sample stream on the west edge, the
+command and report link on the north edge and the scan and test pins on the
+south edge, each edge's pins in release 1.3's order. It holds release 1.3's
+logic, the RTL with both patch sets, and reports revision 3. It is implemented
+afresh from synthesis at 888.9 ps in the smaller outline, with its own
+floorplan, grid, placement, tree, routing and spares, so it is a derivative
+and not an ECO. Its files are in ``compact/`` (settings, pin file, design
+file, make includes, tape-out checksum) and its build in ``build/compact``,
+and the sign-off configuration is ``ncs_compact``, with release 1.3's
+constraints. Every other target of release 1.3 stands, and the power goal is
+release 1.1's 56 mW.
+
+Outline
+~~~~~~~
+
+Rows are 0.27 um and sites 0.054 um, and the core keeps release 1.3's margin of
+2.16 um on each side. At 1.4 to 1 a die of area A is sqrt(A/1.4) high, 138.13 um
+for 26,714 um2. The tallest core within that is 495 rows, 133.650 um, which
+makes a die 137.970 um high; 1.4 times that is 193.158 um, which is a core of
+188.838 um, exactly 3,497 sites. The die is 26,650 um2 (99.8% of the slot) and
+the ratio is 1.4000. One row more (496) needs a die of 26,754 um2, over the
+slot. The core is 25,238 um2, 79.3% of release 1.3's 31,810.
+
+The synthesized netlist has 8,248 um2 of cells, so with the macros' 6,320 um2
+the floorplan starts at 57.7% utilization, against release 1.3's 46%, which was
+set low for the wire-bound centre. Taps, the tree and repair add about 1,150
+um2 and the spares about 60 um2, so the tape-out database ends near 62% of the
+core; the release build ends at 62.7% (9,493 um2 of cells with taps and
+6,320 um2 of macros). The floorplan check holds the derivative to 57.6% +- 2 at the
+floorplan, 1.4 +- 0.02 and a die of at most 26,714 um2; the outline check
+holds the same at +- 1.
+
+Macros
+~~~~~~
+
+The macros are placed by the same rules as in release 1.3, applied to the
+smaller core, because the data flow that set those rules is the same. The
+window sets feed the aligner and the correlator: set 1 stands flush with the
+south edge and set 0 under the north edge, each from the west corner in two
+pairs whose pin edges face a 5.04 um channel under a placement blockage, with
+the clock end of each pin edge towards the core, and the capture, aligner and
+subtractor fill the west strip between them. The transform store is stacked
+at the middle of the east edge with its pins facing west, beside the transform
+unit and the secondary search, which lie east of the lanes. The region map of
+the placed trial (run record 2026-12-21-compact-trial) shows the units where
+this puts them: the window logic and aligner in the west strip, the correlator
+in the south and centre, the peak search and the transform unit east of it,
+the secondary search and the link in the north-east.
+
+==============================  ===============================================
+Place                           Compact derivative (release 1.3)
+==============================  ===============================================
+Set 1, x from 2.16 um            y 2.16 um, flush with the south edge (same)
+Set 0, x from 2.16 um            y 91.80 um, 2.01 um under the north edge
+                                 (y 109.08 um, 1.20 um under it)
+Sets' east end                   x 79.20 um (same)
+West strip between the sets      y 46.32 to 89.64 um past the halos, 43.3 um
+                                 (62.8 um)
+Transform store                  x 182.63 um, flush east, y 25.92 to 111.12 um,
+                                 centred on the core (x 205.69 um)
+Halo                             2.16 um round each macro (same)
+==============================  ===============================================
+
+Set 0 stands off the edge by the rows that put its mirrored pins back on the
+M4 tracks, 2.01 um, less than its halo, so no row is lost above it. The west
+strip is the one place that loses height to the smaller outline, since the
+sets keep their size; the stream's pins and the capture and aligner logic lie
+there, and the trial's routing demand peaks there (below).
+
+Pins
+~~~~
+
+Each edge keeps release 1.3's ports in release 1.3's order, so that the top
+keeps the order of its channels, and the places are the derivative's own. The
+release floorplan placed each edge's ports in a span given by the macros: the
+stream between the sets' halos on the west, the link from 40% of the way east
+of set 0 to 2 um short of the north-east corner, and the test ports from 2 um
+east of set 1's halo over 40% of the rest of the south edge. The same rules in
+the smaller outline give these spans, and each port moves by the linear map of
+its edge's span in release 1.3 onto the new span, snapped to the M4 or M5
+tracks and kept two tracks from the port before it (``scripts/pin_map.py``,
+``make compact-pins``, which writes the committed ``compact/pins.csv`` from
+release 1.3's pin file):
+
+======  =================================  =================================
+Edge    Release 1.3 span (um)              Derivative's span (um)
+======  =================================  =================================
+west    46.32 to 106.92, 36 ports           46.32 to 89.64
+north   134.05 to 214.22, 70 ports          124.83 to 191.16
+south   83.43 to 136.55, 18 ports           83.43 to 127.32
+======  =================================  =================================
+
+``clk`` and ``rst_n`` land at 68.41 and 68.27 um, at the west edge's middle
+(68.99 um) within the check's 5%. The pins keep their layers (M4 on the west
+edge, M5 on the others) and their pitch where they were packed. The sign-off's
+``[frozen]`` table keeps ``ports`` and ``pin_order`` against release 1.3's
+final layout as make rebuilds it, so it proves the edges and the order; the
+floorplan check compares each edge's order with release 1.3's pin file, and
+``make compact-views`` compares the derivative's pin file with it.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.3's layers, widths and pitches (section Power grid)
+and the macros' own M5 to M7 straps. The pitches were set by the cells' rails
+(M1 and M2 on every row, joined at each M5 strap) and by the macros, whose
+current enters at their M4 bars and which draw about three fifths of the
+block's power. Neither changes with the outline: the cells' current density
+rises by the core's ratio, 1.26, and the macros' current is the same. The
+strap pitch sets how far a cell's current runs in the rails and M5/M6 before it
+reaches M7, so the cells' share of the drop scales with the density and the
+macros' share stays; release 1.3's 0.47% would become at most 0.59% were it all
+the cells', under the block's 1%. M8 and M9 keep 10.8 um. At the east edge
+the M9 ``VSS`` strap at x 187.66 um lies over the transform store, and the
+nearest ``VDD`` strap is at 180.06 um, 1.0 um west of it, so the store's
+``VDD`` comes through its own M7 straps and the M8 straps. The supply pins are
+the M8 and M9 straps: on M9 17 of ``VDD`` (x = 7.26 + 10.8 k) and 18 of
+``VSS`` (x = 4.06 + 10.8 k), on M8 12 and 13. Sign-off read the tape-out
+database's drop at 0.530% on ``VDD``, worst at the transform store's macro,
+and 0.460% on ``VSS`` (run record 2026-12-21-release-1.5), against release
+1.3's 0.47%: within the bound above and the block's 1%.
+
+Cell area recovery
+~~~~~~~~~~~~~~~~~~
+
+Before the outline shrank we measured where release 1.3's cell area goes, on
+its tape-out database, by class (``scripts/cell_area.py``, ``make
+compact-area``): each cell by the name that the flow's step gives it, and each
+synthesized cell at its synthesized size, with resizing counted apart. Of
+9,504 um2, the registers take 3,896 (776.7 of it the scan flops' growth over
+the synthesized flops), the synthesized logic 5,047, the clock tree and gates
+83, setup repair's buffers and remapped gates 134, electrical repair 52.5,
+port buffers 6.4, hold buffers 223.1, the ABORT patch 5.2 and the spares 52.8.
+Resizing by repair added only 3.5 um2.
+
+What serves no function is hold padding beyond what hold at FF needs. The
+routed database's padded ends, 1,852 pins behind a hold buffer, kept a median
+of 24.6 ps of hold at FF (10% of them under 19.8 ps) against a margin of 5 ps,
+and their slack on the global routes was the same within 3 ps, so the wires did
+not add it. Two causes add up. Hold is repaired on the placement's estimate
+after the tree with a 10 ps margin, and the routes later add 10 to 20 ps to the
+short paths that it padded; and the tool's hold repair also pads ends that
+already meet the margin, as its help says. Repairing after global route alone
+still added 2,334 buffers; repairing there only the ends that miss the margin
+added 1,454, and the routed ECO then finished 24 ends with 27 buffers where it
+had added 960 with the default. The derivative therefore repairs hold first
+after global route, on the ends that miss, and finishes in the routed ECO the
+same way (``cts_hold_margin none``, ``hold_missed_only``; the tool's option is
+named in ``tools/pnr_hooks.tcl``). On the derivative's first build sign-off
+read hold at FF 2.2 ps under the flow's figure (+2.97 against +5.14 ps), so
+both steps aim at 8 ps (``route_hold_margin``, ``eco_hold_margin``) rather
+than 5. The released layouts keep their repair.
+
+Setup repair aims at 40 ps in placement, after the tree and on global routes.
+The derivative's trial gained 9 ps from the repaired global route to the
+routed database, and the flow's routed figure has read 10 to 14 ps under
+sign-off's (the grade's release build 44.5 against 58.3 ps, the derivative's
+first build 47.1 against 57.0 ps), so the derivative aims at 30 ps after the
+tree and on global routes and keeps 40 ps in placement; sign-off must still
+show 40 ps. Cells kept large or fast on paths with slack were looked for with
+the tool's power recovery on the first build's global routes: it changed no
+cell, since repair sized few cells up (resizing adds 3.5 um2 in release 1.3),
+and it was taken out of the flow again. Buffer trees that placement makes
+long do not grow in the smaller outline: the trial's electrical and setup
+buffers were within 20 um2 of release 1.3's, and its paths carry 5.9 ps of
+wire against 5.6.
+
+=================================  ==============  ============  ==============
+Class (um2)                        Release 1.3     Trial         Derivative
+=================================  ==============  ============  ==============
+registers with scan                3,895.8         3,895.8       3,895.8
+clock gates and tree               83.2            84.8          84.8
+synthesized logic                  5,046.7         5,042.8       5,049.0
+resizing by repair                 3.5             9.0           6.4
+setup repair                       134.0           150.1         133.8
+electrical repair                  52.5            50.7          48.9
+port buffers and ties              7.0             7.1           7.0
+hold buffers                       223.1           214.9         144.4
+ABORT patch                        5.2             0             0
+spares                             52.8            0             60.4
+all cells (taps apart)             9,503.7         9,455.0       9,430.3
+=================================  ==============  ============  ==============
+
+Release 1.3's figures are its tape-out database, the trial's the present flow
+unchanged in the new outline, and the derivative's its tape-out database
+(run record 2026-12-21-compact-trial for the first two and the steps between,
+2026-12-21-release-1.5 for the last). Hold padding falls by 78.7 um2 (from
+2,660 buffers to 1,864), and without spares the derivative's cells take
+9,369.9 um2 against 9,450.9. The first build, with hold aimed at 5 ps, had
+126.0 um2 of hold buffers; the 8 ps aim that sign-off's reading called for
+(above) costs 18.4 um2 of that. The register, scan and logic classes serve the function and stay.
+Taps follow the rows and fall from 81.7 to 62.7 um2 with the outline.
+
+Closure
+~~~~~~~
+
+The trial of the present flow in the new outline, placed and globally routed
+and then routed through, met every target of the flow without a change: no
+overflow, +38.7 ps at SS on the repaired global routes and +47.6 ps routed, hold
++8.3 ps at FF. On the global routes the horizontal and vertical layers carried
+21% of their tracks, and the router's tightest spot was a 2.3 um square at
+x 43, y 67, the west strip between the sets, at 101% of what detailed routing
+can fill, with no edge over. The region map's estimate put that strip's
+columns at 81 to 88% of their tracks, the correlator's centre at 36 to 61%,
+and the cells of the correlator's centre at 46 to 64% of the free area. The
+400 worst paths carry 754 ps of cells and 5.9 ps of wire, as in release 1.3
+(744 and 5.6), so the smaller outline costs no wire delay. So no macro or pin
+moved, no density, padding or layer change was needed, and no useful skew or
+VT step: the changes are the repair settings above, which recover area.
+
+The release build with those settings routed with no overflow and no
+violation: the first pass of global route overflowed 2,128 tracks, which the
+router's rip-up cleared, and its tightest spot was again the west strip, at
+(38.8, 67.3) um, 102% of what detailed routing can fill. The flow read
++45.3 ps at SS on the repaired global routes and +45.2 ps routed, hold +8.1 ps
+at FF after the routed ECO, which added 57 hold buffers and a buffer on
+``fab_rst_n``. A region map of 24 by 16 regions of the routed database puts the
+strip's busiest regions (x 34 to 49 um, y 61 to 77 um) at 92 to 103% of their
+tracks, and 33% of the transform unit's cells (2,748 of 8,420) lie in the
+strip, nearly all of them in its east half, east of x 40 um.
+So the strip is the derivative's tightest routing, and a metal fix there has
+the least room (DR-62): a routed what-if of a spare AO21 put in front of
+``u_capture.count[3]`` by a strip cluster routed its three nets with no
+violation (run record 2026-12-21-release-1.5, ``make compact-gate-fix``).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's tape-out database is its own routed and finished database
+with spare cells placed by the project's spare stage after finish, as for the
+grade. At 62% the core still has room: the stage's candidate centres need 35%
+free sites in a 4.32 um window, and 948 such centres remained (release 1.3:
+1,380); the clusters stand in the free sites that the placement leaves
+between the units, most in the north-east and round the correlator. The
+derivative's checksum is committed at release as ``compact/tape-out.sha256``.
+
+The reach is derived from the derivative's own slack at its control registers
+(``route/reports/spare_reach.rpt`` of the spare stage, release build): 812 of
+the 813 control registers keep the 40 ps margin with a fix 4 um away, 809 at
+10 um and 808 at 12 and at 15 um. We take release 1.3's 15 um, which loses
+nothing against 12 and needs fewer clusters: 19 clusters and 589 cells. The
+five registers under the line are ``u_sss.cand_nid1`` bits, with 74.4 to
+88.7 ps of slack; with the nearest AO21 of their own cluster four of them
+would keep less than 40 ps, the least +28.7 ps (``cand_nid1[6]``, AO21
+9.4 um away), and such a fix would need a spare of a nearer cluster or a
+smaller margin. Four control points have their own cluster's nearest AO21
+just beyond the reach: the clock gates of the aligner (15.1 um) and the
+correlator (15.6 um) and ``u_seq.rpt_word[13]`` and ``[29]`` (15.1 and
+16.0 um), each with over 100 ps left after such a fix.
+
+Each cluster now carries a flop for every clock and clock gate whose control
+registers it reaches (``spare_flop_per_gate``): the registers of each group
+are covered greedily by flops beside registers of the group, on their leaf,
+each within the reach less a micron for legalization. The reach report counts
+a flop only for a register of its own clock and gate, behind the same gate or
+free-running for a free-running register, and gives every control register a
+flop within 13.9 um; none is beyond the reach. A cluster that reaches only
+clock gates takes a flop only beside a free-running register of ``clk``
+within the reach (DR-66). The derivative has 34 spare flops; release 1.3's
+rule, one for each clock, gave 26 in its 18 clusters. A fix that uses a spare
+flop joins it to a chain by the recipe above, with a spare buffer in the hop.
+``make compact-chain-join`` makes that join on the tape-out database for
+``spare_c01_flop_2``, behind the peak search's clock gate, in front of
+``u_peak.peak_timing[5]``, routes its six nets (no violation) and times the
+hops without keeping them: in shift at FF the hop into the spare keeps
++21.0 ps of hold and the hop into the register +30.6 ps (+19.9 ps before),
++51.2 and +71.0 ps at SS, and setup keeps over 9.8 ns in shift and 740 ps in
+function (run record 2026-12-21-release-1.5).

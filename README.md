@@ -6,9 +6,10 @@ correlating against the three primary sync sequences, identifies it from the
 secondary sequence, cancels both sync symbols from the window, and searches the
 residual again, for up to four passes a window. It is one flat ASAP7 block,
 `ncs`, with ten SRAM macros, configured and read over a 500 MHz command and
-report link. It comes in two grades with the same logic, outline and pins:
+report link. It comes in two grades with the same logic, outline and pins,
 release 1.3 at 1.125 GHz and release 1.4's grade at 1.25 GHz, both at the
-slow corner.
+slow corner, and in release 1.5's compact derivative: the same logic at
+1.125 GHz in 80% of release 1.3's area.
 
 ![Routed layout](runs/ncs_routed.png)
 
@@ -17,6 +18,48 @@ edges, the transform store at the east edge, M2 to M7 signal wiring over the
 cells (run 2026-12-20-clock-gates).
 
 ## Status
+
+**Release 1.5, signed off with one check of the views missed.** The modem's
+cost-down product gives the block a slot of 80% of release 1.3's area, so
+release 1.5 adds the compact derivative, the configuration `ncs_compact`:
+release 1.3's logic (the RTL with both patch sets) implemented afresh from
+synthesis at 888.9 ps in a die of 193.158 x 137.970 um (26,650 um2 against
+the slot's 26,714, 1.4 to 1), with its own floorplan, grid, placement, tree,
+routing and spares, and every pin on release 1.3's edge in release 1.3's
+order (plan, section Compact derivative). A trial of the present flow in the
+new outline closed without a change (run record 2026-12-21-compact-trial),
+so the release's changes recover the cell area that serves no function: hold
+is repaired after global route on the ends that miss alone, and setup
+repair after the tree aims at 30 ps, which takes 796 hold buffers (78.7 um2)
+out against release 1.3 (table below). The spare stage gives each cluster a
+spare flop behind every clock gate whose control registers it reaches, so
+that each control register has one of its own clock and gate within the
+15 um reach (at most 13.9 um). The derivative's files are in `compact/`, its
+tape-out DEF checksum is `compact/tape-out.sha256`, and its review is DR-61
+to DR-68 in the design review table.
+
+A whole `signoff run --record` of the derivative, built from the release's
+layout sources, gave SIGNOFF PASS with 29 checks, the frozen check of
+ports and pin order against release 1.3's rebuilt final layout among them
+(run record 2026-12-21-release-1.5); the project's own checks (equivalence,
+clock insertion and skew over every sink, SLVT share by unit, floorplan and
+scan, scan shift, reset) pass on it. Releases 1.1 to 1.4 still rebuild to
+their committed checksums. `make compact-views` writes and checks the
+derivative's views, but its timing-model check fails at SS at one port: the
+model's setup at `smp_valid` is 6.8 ps more pessimistic than the routed
+block, over the check's 3 ps (FF passes within 1.8 ps). That miss is open,
+with its diagnosis in the run record; the views are written all the same.
+Release 1.5 is the commit tagged v1.5; the checks of its clean checkout
+follow in run record 2026-12-21-release-1.5.
+
+Closed for release 1.5: the derivative's limits, outline, pins, macros and
+grid, its layout from synthesis to GDS with spare cells, the cell area by
+class before and after, its review, its whole sign-off and project checks,
+and the plan's VT table of the grade, which now names the grade's release
+build. Open: the timing-model check of the derivative at SS (`smp_valid`);
+the west strip between the window sets is the derivative's tightest routing
+(DR-62); four `u_sss.cand_nid1` bits would keep less than 40 ps with a fix by
+their own cluster's AO21. `signoff/pending` is empty.
 
 **Release 1.4, signed off.** The modem's faster product runs its main clock
 at 1.25 GHz, so release 1.4 adds a speed grade of the block, the
@@ -109,27 +152,29 @@ The grade's tape-out database: the same macros, pins and grid as release 1.3,
 its own cells and wiring, fill in the free rows (run record
 2026-12-21-release-1.4).
 
-| Target (specification) | Limit | Release 1.3 (1.125 GHz; tape-out database and metal ECO) | Release 1.4, 1.25 GHz grade (tape-out database) |
-|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 888.9 ps or 800 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +51.9 ps tape-out database, +51.5 ps metal ECO (sign-off, extracted) | +58.3 ps at 800 ps (sign-off, extracted) |
-| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF), +24.0 ps at SS, on both | +8.3 ps worst (FF), +24.7 ps at SS |
-| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes, both layouts | met in both modes; Gray pointer bits also within 400 ps |
-| Scan shift | 100 MHz | +133.7 ps setup at SS; 8 chains shift intact, 26 spare flops outside them | +140.1 ps setup at SS; 8 chains shift intact, 31 spare flops outside them |
-| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles (17.1 us) | 19,255 cycles (15.4 us) |
-| Results against the model | bit-exact | exact in 12 runs with the revision read in every STATUS, RTL and both netlists | the same 12 runs, RTL and both netlists |
-| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros and spares | 251.7 and 20.3 ps at SS (154.0 and 18.5 ps at FF), over every sink |
-| Power on the workload | none; project goal at most 56 mW, 62 mW for the grade | 47.99 mW on both (28.8 mW macros) | 51.45 mW (29.8 mW macros) |
-| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | release 1.3's die, pins, pin order and supply pins; abstract and pin file equal |
-| Cells | about 50,000 placed | 63,114 placed (539 spares); metal ECO: none added, moved or resized, 7 spares used | 59,230 synthesized, 64,208 placed (580 spares) |
-| SLVT share | at most 32% | 8.1% of placed cells | 11.4% of placed cells, each unit under 30% |
-| Signal layers | M1 to M7 | M2 to M7 used; 157 nets rerouted for the spares, 25 by the metal ECO, which changed M2 to M7 and V1 to V6 and no base layer | M2 to M7 used |
-| Static IR drop | 3% a rail | 0.47% on both; 1% kept for the block, 2% left to the top | 0.52%; 1% kept for the block, 2% left to the top |
-| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean with the macros as black boxes, both layouts | 0 violations; LVS clean with the macros as black boxes |
-| Equivalence | final netlist equal to its reference | tape-out database equal to release 1.2's patched RTL; metal ECO equal to the twice-patched RTL, both synthesized afresh | equal to the twice-patched RTL synthesized at 800 ps |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 98.9%; 27 of 30, 15 of 20 (twice-patched RTL and bench) | 99.1%, 98.9%; 27 of 30, 15 of 20 (the same RTL and bench) |
+| Target (specification) | Limit | Release 1.3 (1.125 GHz; tape-out database and metal ECO) | Release 1.4, 1.25 GHz grade (tape-out database) | Release 1.5, compact derivative (tape-out database) |
+|---|---|---|---| --- |
+| Main clock at SS, 0.63 V, 100 C | 888.9 ps or 800 ps, 27 ps setup uncertainty, 5% OCV; at least +40 ps kept | +51.9 ps tape-out database, +51.5 ps metal ECO (sign-off, extracted) | +58.3 ps at 800 ps (sign-off, extracted) | +57.3 ps (sign-off, extracted) |
+| Hold at SS and FF, 8 ps uncertainty | met | +7.5 ps worst (FF), +24.0 ps at SS, on both | +8.3 ps worst (FF), +24.7 ps at SS | +5.9 ps worst (FF), +19.6 ps at SS |
+| Fabric clock, crossings | 2.0 ns; 800 ps on every crossing | met in both modes, both layouts | met in both modes; Gray pointer bits also within 400 ps | met in both modes |
+| Scan shift | 100 MHz | +133.7 ps setup at SS; 8 chains shift intact, 26 spare flops outside them | +140.1 ps setup at SS; 8 chains shift intact, 31 spare flops outside them | +151.7 ps setup at SS; 8 chains shift intact, 34 spare flops outside them |
+| Pass time, sustained workload | at most 22,000 cycles | 19,255 cycles (17.1 us) | 19,255 cycles (15.4 us) | 19,255 cycles (17.1 us) |
+| Results against the model | bit-exact | exact in 12 runs with the revision read in every STATUS, RTL and both netlists | the same 12 runs, RTL and both netlists | the same 12 runs, RTL and both netlists |
+| Main clock insertion and skew | 350 ps and 80 ps | 246.0 and 23.3 ps at SS (151.0 and 17.3 ps at FF), over every sink with the macros and spares | 251.7 and 20.3 ps at SS (154.0 and 18.5 ps at FF), over every sink | 242.8 and 27.4 ps at SS (146.7 and 16.3 ps at FF), over every sink |
+| Power on the workload | none; project goal at most 56 mW, 62 mW for the grade | 47.99 mW on both (28.8 mW macros) | 51.45 mW (29.8 mW macros) | 48.05 mW (28.8 mW macros); goal 56 mW |
+| Outline | 1.4 to 1 at 46% utilization, fixed at RTL freeze | 1.400, 45.7%; die 33,392 um2 | release 1.3's die, pins, pin order and supply pins; abstract and pin file equal | die 26,650 um2 (at most 26,714), 1.400; 57.7% at the floorplan, 62.7% final; release 1.3's pin edges and order |
+| Cells | about 50,000 placed | 63,114 placed (539 spares); metal ECO: none added, moved or resized, 7 spares used | 59,230 synthesized, 64,208 placed (580 spares) | 58,197 synthesized, 62,353 placed (589 spares) |
+| SLVT share | at most 32% | 8.1% of placed cells | 11.4% of placed cells, each unit under 30% | 7.6% of placed cells, each unit under 30% |
+| Signal layers | M1 to M7 | M2 to M7 used; 157 nets rerouted for the spares, 25 by the metal ECO, which changed M2 to M7 and V1 to V6 and no base layer | M2 to M7 used | M2 to M7 used |
+| Static IR drop | 3% a rail | 0.47% on both; 1% kept for the block, 2% left to the top | 0.52%; 1% kept for the block, 2% left to the top | 0.53% (VDD, at the transform store), 0.46% VSS |
+| DRC, LVS | no markers beyond a stock block's | 0 violations; LVS clean with the macros as black boxes, both layouts | 0 violations; LVS clean with the macros as black boxes | 0 violations; LVS clean with the macros as black boxes |
+| Equivalence | final netlist equal to its reference | tape-out database equal to release 1.2's patched RTL; metal ECO equal to the twice-patched RTL, both synthesized afresh | equal to the twice-patched RTL synthesized at 800 ps | equal to the twice-patched RTL synthesized afresh |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1%, 98.9%; 27 of 30, 15 of 20 (twice-patched RTL and bench) | 99.1%, 98.9%; 27 of 30, 15 of 20 (the same RTL and bench) | 99.1%, 98.9%; 27 of 30, 15 of 20 |
 
 The release 1.3 column is from run record 2026-12-20-release-1.3, the grade's
-from run record 2026-12-21-release-1.4. Timing through the fakeram macros
+from run record 2026-12-21-release-1.4, the derivative's from its recorded
+sign-off run, the final stage's clock and VT checks and the project checks
+(run record 2026-12-21-release-1.5). Timing through the fakeram macros
 rests on their typical-only views with a 10% derate, so those paths are
 estimates; at 800 ps they keep over 400 ps of setup slack at SS (DR-49). The
 kit has no layout of the macros, so DRC and LVS take them as black boxes. The
@@ -142,6 +187,37 @@ notes), and the earliest clock-to-output of the models, which the top's hold
 budget on the report link uses, is traced back to release 1.0 in run record
 2026-12-20-clock-to-output.
 
+Cell area by class (um2; cells in brackets), from `make compact-area` on each
+tape-out database (run record 2026-12-21-release-1.5):
+
+| Class | Release 1.3 | Release 1.4 grade | Release 1.5 derivative |
+|---|---|---|---|
+| registers, with their scan growth | 3,895.8 | 3,895.8 | 3,895.8 |
+| clock gates and tree | 83.2 | 93.4 | 84.8 |
+| synthesized logic | 5,046.7 | 5,123.3 | 5,049.0 |
+| resizing by repair | 3.5 | 13.7 | 6.4 |
+| setup repair | 134.0 | 195.6 | 133.8 |
+| electrical repair | 52.5 | 52.7 | 48.9 |
+| port buffers and ties | 7.0 | 7.2 | 7.0 |
+| hold buffers | 223.1 (2,660) | 220.9 (2,604) | 144.4 (1,864) |
+| ABORT patch (release 1.2's ECO) | 5.2 | 0 | 0 |
+| spares | 52.8 (539) | 58.8 (580) | 60.4 (589) |
+| all cells, taps apart | 9,503.7 | 9,661.4 | 9,430.3 |
+| taps | 81.7 | 81.7 | 62.7 |
+
+The derivative's recovery is the hold padding that hold at FF did not need,
+78.7 um2 and 796 buffers fewer than release 1.3 (plan, section Compact
+derivative, Cell area recovery); setup repair and resizing stay at release
+1.3's figures in the smaller outline, and no cell that serves the function
+went.
+
+![Routed layout of the compact derivative](runs/ncs_compact_routed.png)
+
+The derivative's tape-out database: window sets along the north and south
+edges from the west corner, the west strip between them with the stream's
+pins, the transform store at the east edge, 19 spare clusters and fill in the
+free rows (run record 2026-12-21-release-1.5).
+
 ## Using the repository
 
 The test command, which CI runs from a clean checkout, is
@@ -151,7 +227,7 @@ The test command, which CI runs from a clean checkout, is
 It runs the model's tests and checks the generated tables and cases, runs the
 unit testbenches and the sign-off function checks (bench, coverage, mutants)
 of release 1.1 and of release 1.3's twice-patched sources, the ABORT unit
-bench, the bench from an all-ones start, and for the 1.25 GHz grade its
+bench, the bench from an all-ones start, and for the compact derivative its
 synthesis, the layout flow through placement with its floorplan and scan
 check, the equivalence check of the placed netlist against the RTL, and
 `signoff run --early` on the placed layout. It takes about 20 minutes on 8
@@ -159,18 +235,21 @@ threads.
 
     make signoff
 
-runs outside CI. It rebuilds release 1.1's block from synthesis to GDS, applies
-the ECO of release 1.2 to it, checks the result against release 1.2's
-checksum, adds the spare cells (`make spare-final`), checks the tape-out
-database against its checksum and makes the metal ECO on it (`make
-metal1-final`). On each of the last two layouts it runs the project's own
+runs outside CI. It builds three layout chains side by side, each at 8
+threads (`make signoff-layouts`): release 1.1's block from synthesis to GDS
+with the ECO of release 1.2, the spare cells and the metal ECO on it (`make
+metal1-final`), the 1.25 GHz grade (`make fast-final`) and the compact
+derivative (`make compact-final`). Release 1.2's layout must match its
+checksum before the spare cells go in, and the tape-out database its own
+before the metal ECO. On each of the last two layouts it runs the project's own
 checks (equivalence, clock insertion and skew over every sink, SLVT share,
 floorplan and scan targets, a scan shift through every chain, and a
 four-state reset check) and a whole `signoff run` of `signoff/ncs_spare.toml`
-and `signoff/ncs_metal1.toml`. It then builds the 1.25 GHz grade from
-synthesis to its tape-out database with spares (`make fast-final`), checks it
-against its checksum, runs the same project checks on it and a whole `signoff
-run` of `signoff/ncs_fast.toml`. It takes about two hours. `make signoff-1.2`
+and `signoff/ncs_metal1.toml`. It then checks the grade's tape-out database
+against its checksum and runs the same project checks on it and a whole
+`signoff run` of `signoff/ncs_fast.toml`, and does the same for the compact
+derivative with `signoff/ncs_compact.toml` (`make compact-signoff`). It takes
+about two hours. `make signoff-1.2`
 signs off release 1.1 and release 1.2 as before. The scripts are described in
 `scripts/README.rst` and `flow/README.rst`, and the ECOs in `eco/README.rst`.
 `make views` then writes the hand-off views (abstract LEF, Liberty at SS and
@@ -179,7 +258,10 @@ ECO's layout into `build/metal1/views`, checks them against the RTL's ports,
 and holds each timing model to the routed block's own port slacks at its
 corner. `make fast-views` does the same for the grade into
 `build/fast/spare/views`, and fails unless its abstract and pin file equal
-release 1.3's. `doc/integration.rst` tells the modem top how to use them.
+release 1.3's. `make compact-views` writes the derivative's views into
+`build/compact/spare/views` and fails unless its pin file keeps release 1.3's
+order on every edge; at this release its timing-model check fails at SS
+(Status). `doc/integration.rst` tells the modem top how to use them.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 four tools for synthesis, place and route, simulation and equivalence, which
@@ -197,8 +279,9 @@ the committed files.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout scripts and their make rules |
 | `scripts/` | project checks, pictures, content stamps |
-| `signoff/` | sign-off configurations (release 1.1, its ECO, the tape-out database, the metal ECO and the 1.25 GHz grade), locked limits, pending list |
+| `signoff/` | sign-off configurations (release 1.1, its ECO, the tape-out database, the metal ECO, the 1.25 GHz grade and the compact derivative), locked limits, pending list |
 | `fast/` | the 1.25 GHz grade: its constraints, settings, pin file, design file, make includes and tape-out checksum |
+| `compact/` | the compact derivative: its settings, pin file, design file, make includes and tape-out checksum |
 | `eco/` | release 1.2's and 1.3's patches to the frozen RTL and bench, release 1.2's patch logic and unit bench, the release checksums, make rules |
 | `tools/` | tool-specific scripts and make include |
 | `runs/` | run table and records |
