@@ -532,7 +532,7 @@ The timing model at FF held within 1.8 ps of the routed block. At SS the
 model check fails at one port: the model's setup at ``smp_valid`` is 6.8 ps
 more pessimistic than the routed block (201.9 against 195.1 ps of slack in
 the check's small top), over the check's 3 ps; every other port agrees within
-1.1 ps. A pessimistic model costs the top slack and hides no miss, and
+1.5 ps (setup at ``cmd_valid``; hold within 1.1 ps at ``smp_ready``). A pessimistic model costs the top slack and hides no miss, and
 ``smp_valid`` keeps about 195 ps at SS in either. The cause is open (run
 record 2026-12-21-release-1.5): the path runs through two inverters that
 drive 21 and 19 pins of the capture logic at slews near 106 ps, and the

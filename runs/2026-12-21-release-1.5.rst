@@ -243,7 +243,8 @@ failed at SS at one port:
     largest hold difference: -1.1 ps at smp_ready
     model_check: FAIL at ss, 1 ports beyond 3.0 ps or without a figure
 
-Every other port agreed within 1.1 ps. The model's setup slack at
+Every other port agreed within
+1.5 ps (setup at ``cmd_valid``; hold within 1.1 ps at ``smp_ready``). The model's setup slack at
 ``smp_valid`` is 6.8 ps below the block's, so the model is pessimistic there.
 The worst path from ``smp_valid`` runs from its port buffer through an AND3,
 an INVx3 that drives 21 pins, an INVx2 that drives 19 with a 106 ps edge, and
