@@ -266,5 +266,45 @@ listed in the README, and no cell area was spent on it.
 Clean checkout of the release
 -----------------------------
 
-Release 1.5 is the commit tagged v1.5. Its clean checkout is checked after
-the tag, and the results are added to this record.
+Release 1.5 is commit d4eb10d (tag v1.5); the later commits add documents
+only. A clean clone of it, with ``build/`` linked to an empty folder under
+``/var/cache``, ran ``make signoff`` at 8 threads. The three layout chains
+built side by side in about 20 minutes, and every rebuilt DEF was
+byte-identical to its committed checksum: release 1.1 6c772ec5, release 1.2
+59e49ed3, release 1.3's tape-out database 7f9caf9b and metal ECO c24086ae, the
+grade's tape-out database 2eeb4474 and the derivative's fccaf285. Sign-off
+then gave:
+
+::
+
+    SIGNOFF PASS ncs_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ncs_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make signoff``'s run of ``signoff/ncs_fast.toml`` came next; it had passed
+every check it had reached, through the bench, when this record was written,
+and its verdict is not recorded here. The project's checks passed on the
+layouts of release 1.3 before their runs.
+
+To land within the time, three runs went beside ``make signoff`` on the same
+clone and build, each at 8 threads, so every sign-off run took 50 to
+85 minutes against about 40 alone:
+
+* ``signoff run signoff/ncs_compact.toml --release`` (with ``--out
+  build/signoff/compact-release``) passed: SIGNOFF PASS, 30 checks, the report
+  marked release, the record check comparing within 2% of the recorded row
+  (setup +57.3 ps, hold +5.9 ps, 48.05 mW, drop 0.53%), 81 minutes.
+* ``make compact-signoff``, the step that ``make signoff`` runs last, was
+  started beside it: its project checks passed (checksum
+  fccaf285, equivalence with the twice-patched RTL in 45 s, floorplan and scan
+  targets, 8 chains shifted intact, no unknown control output after any reset)
+  and its ``signoff run`` gave SIGNOFF PASS ncs_compact with 30 checks, lock
+  and record included, with the recorded run's figures.
+* ``.ci/run`` on another clean clone of the same commit with an empty
+  ``HOME`` passed in 31 minutes beside the sign-off runs (about 20 alone), with
+  the derivative's synthesis, placement with its floorplan and scan check,
+  placed equivalence and ``--early`` in place of the grade's.
+
+``make compact-views`` on that build wrote the same abstract and Liberty as the
+release build (byte for byte) and the same model check result: FF within
+1.8 ps, SS failing at ``smp_valid`` by 6.8 ps, every other port within
+1.5 ps; the pin file keeps release 1.3's order on every edge.

@@ -49,8 +49,16 @@ derivative's views, but its timing-model check fails at SS at one port: the
 model's setup at `smp_valid` is 6.8 ps more pessimistic than the routed
 block, over the check's 3 ps (FF passes within 1.8 ps). That miss is open,
 with its diagnosis in the run record; the views are written all the same.
-Release 1.5 is the commit tagged v1.5; the checks of its clean checkout
-follow in run record 2026-12-21-release-1.5.
+Release 1.5 is commit d4eb10d (tag v1.5); later commits add documents only.
+On its clean checkout every layout rebuilt byte for byte to its committed
+checksum (all six, the derivative's fccaf285 among them), `make signoff`
+gave SIGNOFF PASS for `signoff/ncs_spare.toml` and
+`signoff/ncs_metal1.toml` (the run of `signoff/ncs_fast.toml` that follows had passed every check through the bench and was still running when this was written), the derivative's project checks and
+`signoff run signoff/ncs_compact.toml` (run as `make compact-signoff` beside
+it on the same build, to land in time) passed with 30 checks, lock and
+record included, `signoff run signoff/ncs_compact.toml --release` passed,
+and CI passed on a clean clone in 31 minutes beside those runs (run record
+2026-12-21-release-1.5).
 
 Closed for release 1.5: the derivative's limits, outline, pins, macros and
 grid, its layout from synthesis to GDS with spare cells, the cell area by
