@@ -279,11 +279,14 @@ then gave:
 
     SIGNOFF PASS ncs_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS ncs_metal1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ncs_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``make signoff``'s run of ``signoff/ncs_fast.toml`` came next; it had passed
-every check it had reached, through the bench, when this record was written,
-and its verdict is not recorded here. The project's checks passed on the
-layouts of release 1.3 before their runs.
+The project's checks (equivalence, floorplan and scan, scan shift, reset)
+passed on the three layouts before their runs. ``make signoff`` then began its
+last step, ``make compact-signoff``, which had already passed beside it on
+the same build (below); that second run was stopped, so ``make signoff``
+itself printed no final line, and its four sign-offs stand as the four runs
+listed here.
 
 To land within the time, three runs went beside ``make signoff`` on the same
 clone and build, each at 8 threads, so every sign-off run took 50 to

@@ -53,7 +53,7 @@ Release 1.5 is commit d4eb10d (tag v1.5); later commits add documents only.
 On its clean checkout every layout rebuilt byte for byte to its committed
 checksum (all six, the derivative's fccaf285 among them), `make signoff`
 gave SIGNOFF PASS for `signoff/ncs_spare.toml` and
-`signoff/ncs_metal1.toml` (the run of `signoff/ncs_fast.toml` that follows had passed every check through the bench and was still running when this was written), the derivative's project checks and
+`signoff/ncs_metal1.toml` and `signoff/ncs_fast.toml` with lock and record, the derivative's project checks and
 `signoff run signoff/ncs_compact.toml` (run as `make compact-signoff` beside
 it on the same build, to land in time) passed with 30 checks, lock and
 record included, `signoff run signoff/ncs_compact.toml --release` passed,
