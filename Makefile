@@ -21,6 +21,7 @@ include eco/eco.mk
 include eco/release13.mk
 include fast/fast.mk
 include compact/compact.mk
+include wide/wide.mk
 
 .PHONY: ci synth equiv early
 
@@ -77,17 +78,18 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off of release 1.5: release 1.1's layout and release 1.2's ECO
+# Whole sign-off of release 1.6: release 1.1's layout and release 1.2's ECO
 # on it rebuilt from the committed files, then release 1.3's tape-out database
-# with its spare cells and the metal ECO on it, the 1.25 GHz grade's and the
-# compact derivative's tape-out databases, each with the project's own checks
-# and every check of signoff. The three chains of layouts are built side by
-# side, each at the flow's pinned thread count. Each sign-off is run even when
-# an earlier one fails, and the target fails if any did. Releases 1.1 and 1.2
-# are signed off by signoff-1.2, as at their tags.
+# with its spare cells and the metal ECO on it, the 1.25 GHz grade's, the
+# compact derivative's and the wide-window derivative's tape-out databases,
+# each with the project's own checks and every check of signoff. The four
+# chains of layouts are built side by side, each at the flow's pinned thread
+# count. Each sign-off is run even when an earlier one fails, and the target
+# fails if any did. Releases 1.1 and 1.2 are signed off by signoff-1.2, as at
+# their tags.
 .PHONY: signoff signoff-1.2 signoff-layouts
 signoff-layouts: metal1-sources
-	@$(MAKE) --no-print-directory -j3 metal1-final fast-final compact-final
+	@$(MAKE) --no-print-directory -j4 metal1-final fast-final compact-final wide-final
 
 signoff: signoff-layouts
 	@failed=""; \
@@ -95,7 +97,9 @@ signoff: signoff-layouts
 	$(MAKE) --no-print-directory metal1-signoff || failed="$$failed metal1-signoff"; \
 	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
 	$(MAKE) --no-print-directory compact-signoff || failed="$$failed compact-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory wide-signoff || failed="$$failed wide-signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every configuration passed"
 
 signoff-1.2: final
 	@failed=""; \
