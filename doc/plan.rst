@@ -1164,27 +1164,29 @@ long do not grow in the smaller outline: the trial's electrical and setup
 buffers were within 20 um2 of release 1.3's, and its paths carry 5.9 ps of
 wire against 5.6.
 
-=================================  ==============  ============  ==============
-Class (um2)                        Release 1.3     Trial         Derivative
-=================================  ==============  ============  ==============
-registers with scan                3,895.8         3,895.8       3,895.8
-clock gates and tree               83.2            84.8          84.8
-synthesized logic                  5,046.7         5,042.8       5,049.0
-resizing by repair                 3.5             9.0           6.4
-setup repair                       134.0           150.1         133.8
-electrical repair                  52.5            50.7          48.9
-port buffers and ties              7.0             7.1           7.0
-hold buffers                       223.1           214.9         144.4
-ABORT patch                        5.2             0             0
-spares                             52.8            0             60.4
-all cells (taps apart)             9,503.7         9,455.0       9,430.3
-=================================  ==============  ============  ==============
+=================================  ==============  ==============  ============  ==============
+Class (um2, cells in brackets)     Release 1.3     Grade (1.4)     Trial         Derivative
+=================================  ==============  ==============  ============  ==============
+registers with scan                3,895.8         3,895.8         3,895.8       3,895.8
+clock gates and tree               83.2            93.4            84.8          84.8
+synthesized logic                  5,046.7         5,123.3         5,042.8       5,049.0
+resizing by repair                 3.5             13.7            9.0           6.4
+setup repair                       134.0           195.6           150.1         133.8
+electrical repair                  52.5            52.7            50.7          48.9
+port buffers and ties              7.0             7.2             7.1           7.0
+hold buffers                       223.1 (2,660)   220.9 (2,604)   214.9         144.4 (1,864)
+ABORT patch                        5.2             0               0             0
+spares                             52.8 (539)      58.8 (580)      0             60.4 (589)
+all cells (taps apart)             9,503.7         9,661.4         9,455.0       9,430.3
+taps                               81.7            81.7            62.7          62.7
+=================================  ==============  ==============  ============  ==============
 
-Release 1.3's figures are its tape-out database, the trial's the present flow
-unchanged in the new outline, and the derivative's its tape-out database
-(run record 2026-12-21-compact-trial for the first two and the steps between,
-2026-12-21-release-1.5 for the last). Hold padding falls by 78.7 um2 (from
-2,660 buffers to 1,864), and without spares the derivative's cells take
+Release 1.3's figures are its tape-out database, the grade's its tape-out
+database read by the same script, the trial's the present flow unchanged in
+the new outline, and the derivative's its tape-out database (run record
+2026-12-21-compact-trial for the trial and the steps between,
+2026-12-21-release-1.5 for the tape-out databases). Hold padding falls by
+78.7 um2 (from 2,660 buffers to 1,864), and without spares the derivative's cells take
 9,369.9 um2 against 9,450.9. The first build, with hold aimed at 5 ps, had
 126.0 um2 of hold buffers; the 8 ps aim that sign-off's reading called for
 (above) costs 18.4 um2 of that. The register, scan and logic classes serve the function and stay.
