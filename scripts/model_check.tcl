@@ -6,6 +6,14 @@
 # a port differs by more than the tolerance, lacks a figure without a reason
 # below, or can't be measured.
 #
+# The block reads some output ports back from the port's own net (smp_ready
+# and cmd_ready among them), so an input's setup can depend on the load that
+# the top puts on an output. A Liberty check has no axis for that, and the
+# model writer times the input checks with every output at its
+# max_capacitance, the worst case for setup. The block's input setup is timed
+# at the same loads. Hold and the outputs stay at the board's load, and the
+# input setup at the board's load is shown where it differs by 0.5 ps or more.
+#
 # Seen to fail on a copy of each model with the clock port's driving cell
 # counted into every arc: the drive delay that the constraints give the port
 # (6.2 ps on clk and 7.1 ps on fab_clk at SS, 3.6 and 4.0 ps at FF) was added
@@ -13,7 +21,9 @@
 # taken from the setup checks. 118 ports failed at SS and 116 at FF, and both
 # runs exited 1. A model written from constraints with set_driving_cell can't
 # serve as that bad input, because it comes out byte for byte as the one
-# without.
+# without. A copy of the compact derivative's model at SS with the setup of
+# smp_valid lowered to the block's figure at the board's load (6.8 ps rise,
+# 5.4 ps fall) failed at that port, optimistic by 6.8 ps.
 
 # Tolerance on each port's setup and hold slack, in ps
 # Above the model's own error on the second review's layout (2.3 ps at SS,
@@ -86,6 +96,16 @@ proc read_sdc_strict {sdc log} {
   }
 }
 
+# {port max_capacitance} of the output pins of a model
+proc output_limits {lib} {
+  set limits {}
+  set pattern {pin\("([^"]+)"\)\s*\{\s*direction : output;[^{}]*max_capacitance : ([-0-9.eE+]+);}
+  foreach {match pin limit} [regexp -all -inline $pattern [read_text $lib]] {
+    dict set limits $pin $limit
+  }
+  return $limits
+}
+
 proc figure {value} {
   if {[string is double -strict $value] && abs($value) < 1e20} {
     return [format %.1f $value]
@@ -146,6 +166,13 @@ foreach lib $libs {
   read_liberty $lib
 }
 set block_file $work/block.txt
+set model $out/views/ncs_$corner.lib
+if {[info exists ::env(MODEL_LIB)]} {
+  set model $::env(MODEL_LIB)
+}
+if {![file readable $model]} {
+  fail "can't read $model"
+}
 
 # Routed block
 if {$part eq "block"} {
@@ -180,10 +207,48 @@ if {$part eq "block"} {
     puts [format "%s at the reference register %s: early %.1f ps, late %.1f ps, mean %.1f ps" \
       $clock $pin $early $late [expr {($early + $late) / 2}]]
   }
-  dict for {port values} [port_slacks] {
+  set board_slacks [port_slacks]
+
+  # Input setup with each output at the model's max_capacitance, which counts
+  # the port's own net
+  set limits [output_limits $model]
+  set loads {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name $port]
+    if {![dict exists $limits $name]} {
+      fail "$model gives no max_capacitance for the output $name"
+    }
+    set_load 0 $port
+    set own [get_property [get_nets -of_objects $port] capacitance]
+    set load [expr {[dict get $limits $name] - $own}]
+    if {$load < 0} {
+      fail "$name has [format %.2f $own] fF of its own, over its max_capacitance in $model"
+    }
+    dict set loads $name $load
+  }
+  if {![dict size $loads]} {
+    fail "the block has no output port"
+  }
+  dict for {name load} $loads {
+    set_load $load [get_ports $name]
+  }
+  set loaded_slacks [port_slacks]
+
+  dict for {port values} $board_slacks {
+    if {[lindex $values 0] eq "input"} {
+      set loaded [dict get $loaded_slacks $port]
+      append text "board $port [lindex $values 1] [lindex $values 3]\n"
+      lset values 1 [lindex $loaded 1]
+      lset values 3 [lindex $loaded 3]
+    }
     append text "port $port [join $values]\n"
   }
   write_text $block_file $text
+  puts [format "model_check: input setup with the outputs at %.1f to %.1f fF" \
+    [tcl::mathfunc::min {*}[dict values $loads]] [tcl::mathfunc::max {*}[dict values $loads]]]
   puts "model_check: wrote $block_file"
   exit 0
 }
@@ -198,23 +263,24 @@ if {![file readable $block_file]} {
 }
 set latencies {}
 set block_slacks {}
+set board_setup {}
 foreach line [split [read_text $block_file] \n] {
   switch -regexp -- $line {
     {^#} - {^$} {}
     {^clock \S+ \S+ \S+ } { dict set latencies [lindex $line 1] [lrange $line 2 3] }
+    {^board \S+ \S+ \S+$} { dict set board_setup [lindex $line 1] [lrange $line 2 3] }
     {^port (\S+ ){5}\S+$} { dict set block_slacks [lindex $line 1] [lrange $line 2 6] }
     default { fail "can't read the line '$line' of $block_file" }
   }
 }
 
+foreach port [dict keys $block_slacks] {
+  if {[lindex [dict get $block_slacks $port] 0] eq "input" && ![dict exists $board_setup $port]} {
+    fail "$block_file has no setup at the board's load for $port, run with MODEL_PART=block again"
+  }
+}
+
 # Model and top
-set model $out/views/ncs_$corner.lib
-if {[info exists ::env(MODEL_LIB)]} {
-  set model $::env(MODEL_LIB)
-}
-if {![file readable $model]} {
-  fail "can't read $model"
-}
 read_liberty $model
 set name [file rootname [file tail $model]]
 set cell [get_lib_cells */ncs]
@@ -336,6 +402,7 @@ foreach port $model_ports {
 
 puts "ncs at $corner: port slacks of $model against the routed block, in ps"
 puts "diff: the model's slack less the block's without its pessimism removal (crpr), held to $tolerance_ps"
+puts "input setup: the block with every output at the model's max_capacitance"
 puts [format "%-4s  %-12s %-6s  %7s %7s %5s %6s  %7s %7s %5s %6s" \
   "" port dir setup block crpr diff hold block crpr diff]
 set largest {}
@@ -370,6 +437,13 @@ foreach port $model_ports {
       continue
     }
     lappend cells $model_value $block_value $credit $diff
+    if {$check eq "setup" && [dict exists $board_setup $port] && $diff ne "-"} {
+      lassign [dict get $board_setup $port] board_value board_credit
+      if {$board_value ne "none" && abs($board_value - $block_value) >= 0.5} {
+        set board_diff [expr {$model_value - [lindex $model_figures 3] - ($board_value - $board_credit)}]
+        lappend notes [format "setup at the board's load %s, diff %+.1f" $board_value $board_diff]
+      }
+    }
     if {$diff eq "-"} {
       set verdict FAIL
       lappend notes "no $check figure in the [expr {$model_value eq "none" ? "model" : "block"}]"
