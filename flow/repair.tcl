@@ -7,6 +7,11 @@ read_constraints $::env(FLOW_SDC) $out/logs/place_repair_sdc.log
 use_wire_rc
 set_dont_use $dont_use
 
+if {$buffer_outputs} {
+  buffer_ports -outputs -buffer_cell $scan_buffer
+  puts "flow: buffers in front of [llength [get_ports -filter direction==output *]] outputs"
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -69,6 +69,9 @@ set clock_layers M4-M7
 # route. The estimate of a path drops by up to 60 ps from one stage to the
 # next, so repair that aims at zero leaves the routed block a margin of chance.
 set setup_margin 40
+# A buffer in front of every output port, so that logic reading an output
+# back takes the net before the buffer and the port's load can't reach it
+set buffer_outputs 0
 
 # A speed grade's own settings, named by its make include, come last
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
