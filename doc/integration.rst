@@ -361,11 +361,13 @@ Clock        SS early, late (mean)           FF early, late (mean)
 The inputs agreed within 1.9 ps. The largest differences are at ``cmd_valid``
 (setup, 1.8 ps lower in the model at SS) and ``scan_in[3]`` (setup 1.9 ps
 lower and hold 1.7 ps higher at FF, and hold 1.6 ps higher at SS), so the
-model is optimistic in hold there by up to 1.7 ps. We take this to come from the model's tables, which are
-written with an ideal ramp at each port, while the block's port drives its
-routed net through the board's buffer, so that the edges drift apart along a
-path with slow edges. In release 1.0 the largest was 2.6 ps, at
-``cmd_data[4]``.
+model is optimistic in hold there by up to 1.7 ps. The block reads
+``cmd_ready`` back from its port net, and the model writer times the input
+checks with every output at its max_capacitance, so the check now times the
+block's input setup at those loads too (run record 2026-12-21-model-check).
+``cmd_valid`` then agrees within 0.1 ps, and the largest setup difference is
+1.7 ps at ``scan_in[3]``, whose cause we have not found. In release 1.0 the
+largest was 2.6 ps, at ``cmd_data[4]``.
 
 Every output was pessimistic in the model by the pessimism removal that the
 block credits between its reference register and the register that drives the
@@ -528,12 +530,13 @@ at SS and 0.5 ps earlier at FF than release 1.3's, and its ``fab_clk`` tree
 4.0 ps earlier at SS and 1.5 ps earlier at FF. The earliest clock-to-output
 is 1.8 ps earlier at SS than in release 1.3.
 
-The timing model at FF held within 1.8 ps of the routed block. At SS the
-model check fails at one port: the model's setup at ``smp_valid`` is 6.8 ps
-more pessimistic than the routed block (201.9 against 195.1 ps of slack in
-the check's small top), over the check's 3 ps; every other port agrees within
-1.5 ps (setup at ``cmd_valid``; hold within 1.1 ps at ``smp_ready``). A pessimistic model costs the top slack and hides no miss, and
-``smp_valid`` keeps about 195 ps at SS in either. The cause is open (run
-record 2026-12-21-release-1.5): the path runs through two inverters that
-drive 21 and 19 pins of the capture logic at slews near 106 ps, and the
-model's table rises faster with the port's slew than the block does.
+The derivative reads ``smp_ready`` and ``cmd_ready`` back from their port
+nets, so its setup at ``smp_valid`` and ``cmd_valid`` grows with the load that
+the top puts on those outputs. The model writer times every input check with
+each output at its max_capacitance (92.2 fF on ``smp_ready``, 46.1 fF on
+``cmd_ready``), so the model's setup there holds for any load up to those
+limits. At the board's 10 fF the block keeps 6.8 ps more at ``smp_valid``
+(201.9 against 195.1 ps of slack in the check's small top) and 1.5 ps more at
+``cmd_valid``, which a top may leave unused. With the model check timing the
+block at the same loads (run record 2026-12-21-model-check), every port agrees
+within 0.8 ps at SS and FF.

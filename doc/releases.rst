@@ -221,8 +221,12 @@ still rebuild to their committed checksums.
 unless its pin file keeps release 1.3's order on every edge. Its timing-model
 check fails at SS at one port, where the model's setup at ``smp_valid`` is
 6.8 ps more pessimistic than the routed block, over the check's 3 ps. FF
-passes within 1.8 ps. The miss stays open, with its diagnosis in the run
-record, and the views are written all the same.
+passes within 1.8 ps. The views were written all the same. The cause was
+found after the release (run record 2026-12-21-model-check): the block reads
+``smp_ready`` back from its port net, and the model writer times input setup
+with every output at its max_capacitance while the check timed the block at
+the board's 10 fF. The check now times the block at the model's loads, and
+the release's own views pass it within 0.8 ps at both corners.
 
 Since this release ``make signoff`` builds three layout chains side by side,
 each at 8 threads (``make signoff-layouts``): release 1.1 with release 1.2's
@@ -243,7 +247,7 @@ Closed in this release are the derivative's limits, outline, pins, macros and
 grid, its layout from synthesis to GDS with spare cells, the cell area by
 class before and after, its review, its whole sign-off and project checks,
 and the plan's VT table of the grade, which now names the grade's release
-build. Open are the timing-model check at SS, the west strip between the
+build. Open were the timing-model check at SS (since closed, above), the west strip between the
 window sets as the derivative's tightest routing (DR-62), and four
 ``u_sss.cand_nid1`` bits that would keep less than 40 ps with a fix by their
 own cluster's AO21.

@@ -47,6 +47,9 @@ Records without a layout stage:
 * 2026-12-20-power-breakdown: where the 70.4 mW of release 1.0 go, the
   macros' and register groups' duties on the workload, and what clock gates
   can remove.
+* 2026-12-21-model-check: the compact derivative's timing-model miss at
+  ``smp_valid`` traced to the load on ``smp_ready``, and the model check
+  corrected to time input setup at the model's output loads.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off run, written
 by ``signoff run --record``; later runs must lie within 2% of them.

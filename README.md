@@ -63,8 +63,6 @@ the views of releases 1.3 and 1.4 with their checks.
 
 Open:
 
-- The compact derivative's timing model at SS is 6.8 ps pessimistic at
-  `smp_valid`, over the check's 3 ps. The views are written all the same.
 - The west strip between the derivative's window sets is its tightest
   routing, so a metal fix there has the least room (DR-62).
 - Four `u_sss.cand_nid1` bits of the derivative would keep less than 40 ps
