@@ -14,13 +14,16 @@ SCAN_CHAINS ?=
 SCAN_OUT ?= build/scan
 RESET_NETLIST ?=
 RESET_OUT ?= build/xcheck
+# Folders of memory models, default rtl/models
+GATE_SIM_MODELS ?=
 
 .PHONY: scan-shift reset-xcheck
 
 scan-shift:
 	python3 scripts/scan_shift.py --simulate '$(GATE_SIM)' --out $(SCAN_OUT) \
-	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+	  $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST)) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) \
+	  $(addprefix --models ,$(GATE_SIM_MODELS))
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --simulate '$(GATE_SIM)' --out $(RESET_OUT) \
-	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST)) $(addprefix --models ,$(GATE_SIM_MODELS))

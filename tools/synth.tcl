@@ -1,7 +1,8 @@
 # Synthesis of ncs at the ASAP7 slow corner
-# Words: top files.f sdc out_dir lags threads
+# Words: top files.f sdc out_dir lags threads macro.lib...
 
 lassign $argv top file_list sdc out lags threads
+set macro_libs [lrange $argv 6 end]
 set libs $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out
 
@@ -16,7 +17,7 @@ read_liberty \
     $libs/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
 
 # Macros last, black boxes with timing
-read_liberty $libs/fakeram_256x64.lib $libs/fakeram7_256x32.lib
+read_liberty {*}$macro_libs
 
 # Barred cells
 # DFFHQx4 and the larger DFFHQN have no scan twin that the flow swaps in, so

@@ -12,7 +12,7 @@ MACRO_LIBS := $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x32.lib
 
 # Synthesis into $(SYNTH_DIR): netlist, stages for the equivalence check, reports
 define synth-run
-$(SYNTH) tools/synth.tcl $(TOP) $(RTL_LIST) $(SYNTH_SDC) $(SYNTH_DIR) $(LAGS) $(TOOL_THREADS) >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+$(SYNTH) tools/synth.tcl $(TOP) $(RTL_LIST) $(SYNTH_SDC) $(SYNTH_DIR) $(LAGS) $(TOOL_THREADS) $(MACRO_LIBS) >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 endef
 
 # Equivalence of $(EQ_NETLIST) with the RTL
