@@ -24,6 +24,11 @@ PAIR_CHANNEL_UM = (5.0, 0.1)
 # Window macros m0..m3 of each set; set 0 is set 1 mirrored about the horizontal
 SET_ORIENTATIONS = {0: (["S", "FS", "S", "FS"], "R180 MX R180 MX"),
                     1: (["FN", "N", "FN", "N"], "MY R0 MY R0")}
+# A derivative whose sets are each two fakeram_256x128 stands them in one row
+# along the south edge, set 0 west of set 1, each pair facing its channel
+ROW_MASTER = "fakeram_256x128"
+ROW_ORIENTATIONS = (["FN", "N"], "MY R0")
+ROW_CHANNEL_UM = (7.0, 0.1)
 SCAN_CHAINS = {"clk": 7, "fab_clk": 1}
 # Spare flops of the tape-out database stay out of the chains, with scan data
 # and scan enable tied low, until a metal change joins one to a chain. Chains
@@ -330,7 +335,7 @@ def macro_box(design, name):
     return (x, y, x + width, y + height, orient)
 
 
-def check_macros(check, design):
+def check_macros(check, design, window_row=False):
     macros = {name: c for name, c in design.components.items() if design.kind(name) == "macro"}
     die = design.die
     origin_x = min(x for x, _, _ in design.rows)
@@ -357,7 +362,9 @@ def check_macros(check, design):
     core = core_box(design)
     middle_x = (die[0] + die[2]) / 2.0
     layout = {}
-    for set_index, edge in ((0, "north"), (1, "south")):
+    if window_row:
+        check_window_row(check, design, boxes, pick, core, layout)
+    for set_index, edge in (() if window_row else ((0, "north"), (1, "south"))):
         members = []
         for macro in range(4):
             found = pick("fakeram_256x64", "u_window", f"u_set{set_index}_m{macro}")
@@ -433,6 +440,44 @@ def check_macros(check, design):
     return layout
 
 
+def check_window_row(check, design, boxes, pick, core, layout):
+    members = []
+    for set_index in (0, 1):
+        pair = []
+        for macro in range(2):
+            found = pick(ROW_MASTER, "u_window", f"u_set{set_index}_m{macro}")
+            check.figure(f"set {set_index} macro m{macro}", ", ".join(plain(n) for n in found) or "missing",
+                         len(found) == 1 and found[0] in boxes, f"one {ROW_MASTER}")
+            if len(found) == 1 and found[0] in boxes:
+                pair.append((boxes[found[0]], design.components[found[0]]["halo"] or [0, 0, 0, 0]))
+        if len(pair) != 2:
+            continue
+        orients = [box[4] for box, _ in pair]
+        check.figure(f"set {set_index} orientations m0 m1", " ".join(orients), orients == ROW_ORIENTATIONS[0],
+                     f"{ROW_ORIENTATIONS[1]} (DEF {' '.join(ROW_ORIENTATIONS[0])}), pin edges facing the channel")
+        (left, _), (right, _) = pair
+        channel = right[0] - left[2]
+        check.figure(f"set {set_index} pin channel", f"{channel:.3f} um",
+                     abs(channel - ROW_CHANNEL_UM[0]) <= ROW_CHANNEL_UM[1], f"{ROW_CHANNEL_UM[0]} um between m0 and m1")
+        covered = any(b[0] <= left[2] + 1e-3 and right[0] <= b[2] + 1e-3 and b[1] <= min(left[1], right[1]) + 1e-3
+                      and max(left[3], right[3]) <= b[3] + 1e-3 for b in design.blockages)
+        check.figure(f"set {set_index} channel under a placement blockage", "yes" if covered else "no", covered, "yes")
+        layout[set_index] = [box for box, _ in pair]
+        members += pair
+    if len(members) != 4:
+        return
+    boxes_west_to_east = [box for box, _ in members]
+    ordered = all(boxes_west_to_east[i][2] <= boxes_west_to_east[i + 1][0] + 1e-3 for i in range(3))
+    west = boxes_west_to_east[0][0] - core[0] < 1.0
+    # Flush: the strip between a macro and the edge is narrower than its halo
+    gaps = [box[1] - core[1] for box, _ in members]
+    flush = all(gap < halo[1] for gap, (_, halo) in zip(gaps, members))
+    check.figure("window row along the south edge from the west corner, set 0 west of set 1",
+                 f"x {boxes_west_to_east[0][0]:.2f} to {boxes_west_to_east[-1][2]:.2f} um, {max(gaps):.2f} um from the edge",
+                 ordered and west and flush, "flush with the core edge (closer than the halo), m0 and m1 of set 0, then of set 1")
+    layout["row_top"] = max(box[3] for box in boxes_west_to_east)
+
+
 def edge_of(design, place):
     x, y = place
     die = design.die
@@ -487,6 +532,11 @@ def check_ports(check, design, layout):
                 misplaced.append(name)
                 continue
             x, y = port["place"]
+            if "row_top" in layout and where in ("middle", "between sets"):
+                # The window row covers the middle of the west edge
+                if y <= layout["row_top"]:
+                    misplaced.append(name)
+                continue
             if where == "middle" and abs(y - (die[1] + die[3]) / 2.0) > 0.05 * (die[3] - die[1]):
                 misplaced.append(name)
             if where == "between sets" and 0 in layout and 1 in layout \
@@ -497,6 +547,8 @@ def check_ports(check, design, layout):
             if where == "east of set 1" and 1 in layout and x <= layout[1][-1][2]:
                 misplaced.append(name)
         label = " ".join(patterns)
+        if "row_top" in layout and where in ("middle", "between sets"):
+            where = "above the window row"
         check.figure(f"ports {label}", f"{len(names) - len(misplaced)} of {len(names)} on the {edge} edge, {layer}, {where}",
                      names and not misplaced, f"all; misplaced: {' '.join(misplaced[:6])}" if misplaced else "all")
     others = sorted(set(signal) - claimed)
@@ -724,6 +776,8 @@ def main():
                         help=f"target utilization at the floorplan in %% (default {UTILIZATION[0]}, the release outline's)")
     parser.add_argument("--die-area-max", type=float, help="largest die area in um2")
     parser.add_argument("--pin-order", help="pin file whose order on each edge the ports keep")
+    parser.add_argument("--window-row", action="store_true",
+                        help=f"the window sets are pairs of {ROW_MASTER} in one row along the south edge")
     args = parser.parse_args()
     placed = args.placed or os.path.join(args.out, "place", "ncs.def")
     floorplan_def = args.floorplan or os.path.join(args.out, "floorplan", "1_floorplan.def")
@@ -750,7 +804,7 @@ def main():
 
     print(f"Placed design ({placed})")
     design = Design(placed, masters)
-    layout = check_macros(check, design)
+    layout = check_macros(check, design, args.window_row)
     check_ports(check, design, layout)
     if args.pin_order:
         check_pin_order(check, design, args.pin_order)

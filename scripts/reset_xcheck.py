@@ -256,14 +256,15 @@ def default_netlist():
     return final if final.exists() else ROOT / "build/ncs/place/ncs.v"
 
 
-def run(simulate, netlist, out, short):
+def run(simulate, netlist, out, short, model_folders):
     """One run of the bench; returns the number of misses."""
     out.mkdir(parents=True, exist_ok=True)
     cells = out / "asap7_cells.v"
     gate_cells.build([netlist], cells)
-    models = sorted((ROOT / "rtl/models").glob("*.sv"))
+    folders = model_folders or [ROOT / "rtl/models"]
+    models = sorted(path for folder in folders for path in Path(folder).glob("*.sv"))
     if not models:
-        raise CheckError("no memory models in rtl/models")
+        raise CheckError(f"no memory models in {' '.join(map(str, folders))}")
     bench = out / f"{TOP}.sv"
     bench.write_text(BENCH.replace("@SHORT@", "1" if short else "0"))
     file_list = out / "files.f"
@@ -330,6 +331,8 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command with {files} and {top}")
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--out", type=Path, default=ROOT / "build/xcheck")
+    parser.add_argument("--models", type=Path, action="append",
+                        help="folder of memory models (default rtl/models); may be repeated")
     args = parser.parse_args()
 
     netlist = args.netlist or default_netlist()
@@ -346,7 +349,7 @@ def main():
                 raise CheckError(f"{netlist} has no port {port}")
         print(f"reset_xcheck: {netlist}, four-state from X, test_mode and scan_en low, scan_out not watched")
         for short in (False, True):
-            misses += run(args.simulate, netlist, args.out / ("short" if short else "long"), short)
+            misses += run(args.simulate, netlist, args.out / ("short" if short else "long"), short, args.models)
     except (CheckError, gate_cells.CellError, OSError) as error:
         print(f"reset_xcheck: FAIL: {error}")
         return 1

@@ -302,6 +302,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/scan")
     parser.add_argument("--margin", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--models", type=Path, action="append",
+                        help="folder of memory models (default rtl/models); may be repeated")
     args = parser.parse_args()
 
     netlist = args.netlist or default_netlist()
@@ -323,9 +325,10 @@ def main():
         args.out.mkdir(parents=True, exist_ok=True)
         cells = args.out / "asap7_cells.v"
         gate_cells.build([netlist], cells)
-        models = sorted((ROOT / "rtl/models").glob("*.sv"))
+        folders = args.models or [ROOT / "rtl/models"]
+        models = sorted(path for folder in folders for path in Path(folder).glob("*.sv"))
         if not models:
-            raise CheckError("no memory models in rtl/models")
+            raise CheckError(f"no memory models in {' '.join(map(str, folders))}")
         streams = streams_for(chains, args.margin, args.seed)
         bench = args.out / f"{TOP}.sv"
         main_chains, fab_chains = write_bench(bench, chains, streams)
