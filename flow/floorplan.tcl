@@ -33,9 +33,15 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [expr {double([$found getHeight]) / $dbu}]
   }
 }
-set set_master [[ord::get_db] findMaster fakeram_256x64]
-set set_width [expr {double([$set_master getWidth]) / $dbu}]
-set set_height [expr {double([$set_master getHeight]) / $dbu}]
+# A configuration whose window macros are not the released sets of
+# fakeram_256x64 names a script of its own (macro_script) that places every
+# macro, in place of the set and store placement below
+set own_macros [expr {[info exists macro_script] && $macro_script ne ""}]
+if {!$own_macros} {
+  set set_master [[ord::get_db] findMaster fakeram_256x64]
+  set set_width [expr {double([$set_master getWidth]) / $dbu}]
+  set set_height [expr {double([$set_master getHeight]) / $dbu}]
+}
 set store_master [[ord::get_db] findMaster fakeram7_256x32]
 set store_width [expr {double([$store_master getWidth]) / $dbu}]
 set store_height [expr {double([$store_master getHeight]) / $dbu}]
@@ -61,14 +67,16 @@ set core_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $aspect_ratio * $
 
 # Within four rows of that height, the one that leaves set 0 closest under
 # the top edge
-set rows [expr {round($core_height / $row_height)}]
-set best_gap $set_height
-for {set more -4} {$more <= 4} {incr more} {
-  set top [expr {$core_margin + ($rows + $more) * $row_height}]
-  set gap [expr {$top - $set_height - [snap [expr {$top - $set_height}] $macro_step_y down]}]
-  if {$gap < $best_gap - 1e-6} {
-    set best_gap $gap
-    set core_height [expr {($rows + $more) * $row_height}]
+if {!$own_macros} {
+  set rows [expr {round($core_height / $row_height)}]
+  set best_gap $set_height
+  for {set more -4} {$more <= 4} {incr more} {
+    set top [expr {$core_margin + ($rows + $more) * $row_height}]
+    set gap [expr {$top - $set_height - [snap [expr {$top - $set_height}] $macro_step_y down]}]
+    if {$gap < $best_gap - 1e-6} {
+      set best_gap $gap
+      set core_height [expr {($rows + $more) * $row_height}]
+    }
   }
 }
 set die_height [expr {$core_height + 2.0 * $core_margin}]
@@ -116,81 +124,85 @@ proc put_macro {inst x y orientation} {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# Sets 0 and 1: along the north and south edges from the west corner, in
-# pairs whose pin edges face a shared channel. Set 0 is set 1 mirrored about
-# the horizontal, so that in both sets the clock end of the pin edge faces the
-# core. At the die edge no row would let the macro's clock buffer stand near
-# its pin, and the long wire would clock the macro well after its registers.
-set channels {}
-foreach set_index {0 1} {
-  if {$set_index == 0} {
-    set y [snap [expr {$core_ury - $set_height}] $macro_step_y down]
-    set orientations {R180 MX}
-    # Mirrored, the pins leave the M4 tracks, so the set moves down by rows
-    # until they are back on them
-    set y_units [expr {round($y * $dbu)}]
-    set row_units [expr {round($row_height * $dbu)}]
-    set pin_box [lindex [[lindex [[lindex [$set_master getMTerms] 0] getMPins] 0] getGeometry] 0]
-    set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set rows 0
-    while {($y_units + [$set_master getHeight] - $pin_center - $m4_track_origin) % $m4_track_pitch} {
-      set y_units [expr {$y_units - $row_units}]
-      if {[incr rows] > 16} {
-        error "no row puts the pins of a mirrored set 0 on the M4 tracks"
+if {$own_macros} {
+  source $macro_script
+} else {
+  # Sets 0 and 1: along the north and south edges from the west corner, in
+  # pairs whose pin edges face a shared channel. Set 0 is set 1 mirrored about
+  # the horizontal, so that in both sets the clock end of the pin edge faces the
+  # core. At the die edge no row would let the macro's clock buffer stand near
+  # its pin, and the long wire would clock the macro well after its registers.
+  set channels {}
+  foreach set_index {0 1} {
+    if {$set_index == 0} {
+      set y [snap [expr {$core_ury - $set_height}] $macro_step_y down]
+      set orientations {R180 MX}
+      # Mirrored, the pins leave the M4 tracks, so the set moves down by rows
+      # until they are back on them
+      set y_units [expr {round($y * $dbu)}]
+      set row_units [expr {round($row_height * $dbu)}]
+      set pin_box [lindex [[lindex [[lindex [$set_master getMTerms] 0] getMPins] 0] getGeometry] 0]
+      set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set rows 0
+      while {($y_units + [$set_master getHeight] - $pin_center - $m4_track_origin) % $m4_track_pitch} {
+        set y_units [expr {$y_units - $row_units}]
+        if {[incr rows] > 16} {
+          error "no row puts the pins of a mirrored set 0 on the M4 tracks"
+        }
+      }
+      set y [expr {double($y_units) / $dbu}]
+    } else {
+      set y [snap $core_lly $macro_step_y up]
+      set orientations {MY R0}
+    }
+    set x $core_llx
+    foreach macro {0 1 2 3} {
+      set inst [find_macro fakeram_256x64 "*u_window*u_set${set_index}_m${macro}*"]
+      if {$macro % 2 == 0} {
+        put_macro $inst $x $y [lindex $orientations 0]
+        set channel_x [expr {$x + $set_width}]
+        set x [snap [expr {$channel_x + $pair_channel}] $macro_step_x up]
+        lappend channels [list $channel_x $y $x [expr {$y + $set_height}]]
+      } else {
+        # Back to back, the pairs' full-size M4 obstructions need the M4 spacing
+        # between them, or the router marks every supply bar of both macros.
+        put_macro $inst $x $y [lindex $orientations 1]
+        set x [snap [expr {$x + $set_width + $m4_spacing}] $macro_step_x up]
       }
     }
-    set y [expr {double($y_units) / $dbu}]
-  } else {
-    set y [snap $core_lly $macro_step_y up]
-    set orientations {MY R0}
+    set set_east($set_index) $x
+    set set_top($set_index) [expr {$y + $set_height}]
+    set set_bottom($set_index) $y
   }
-  set x $core_llx
-  foreach macro {0 1 2 3} {
-    set inst [find_macro fakeram_256x64 "*u_window*u_set${set_index}_m${macro}*"]
-    if {$macro % 2 == 0} {
-      put_macro $inst $x $y [lindex $orientations 0]
-      set channel_x [expr {$x + $set_width}]
-      set x [snap [expr {$channel_x + $pair_channel}] $macro_step_x up]
-      lappend channels [list $channel_x $y $x [expr {$y + $set_height}]]
-    } else {
-      # Back to back, the pairs' full-size M4 obstructions need the M4 spacing
-      # between them, or the router marks every supply bar of both macros.
-      put_macro $inst $x $y [lindex $orientations 1]
-      set x [snap [expr {$x + $set_width + $m4_spacing}] $macro_step_x up]
+
+  # The channels are too narrow for rows beside the halos
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    create_blockage -region [list $x1 [expr {$y1 - $macro_halo}] $x2 [expr {$y2 + $macro_halo}]]
+  }
+
+  # Transform store: stacked at the middle of the east edge, pins facing west
+  set middle [expr {($core_lly + $core_ury) / 2.0}]
+  set stores {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [string match "*u_xform*" [$inst getName]]} {
+      lappend stores [$inst getName]
     }
   }
-  set set_east($set_index) $x
-  set set_top($set_index) [expr {$y + $set_height}]
-  set set_bottom($set_index) $y
-}
-
-# The channels are too narrow for rows beside the halos
-foreach channel $channels {
-  lassign $channel x1 y1 x2 y2
-  create_blockage -region [list $x1 [expr {$y1 - $macro_halo}] $x2 [expr {$y2 + $macro_halo}]]
-}
-
-# Transform store: stacked at the middle of the east edge, pins facing west
-set middle [expr {($core_lly + $core_ury) / 2.0}]
-set stores {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [string match "*u_xform*" [$inst getName]]} {
-    lappend stores [$inst getName]
+  # The stores are placed only once u_xform has them, so that the rest of the
+  # flow runs on a netlist without; the floorplan check counts them.
+  if {[llength $stores] == 2} {
+    set x [snap [expr {$core_urx - $store_width}] $macro_step_x down]
+    set y_low [snap [expr {$middle - $store_height}] $macro_step_y down]
+    set y_high [snap [expr {$y_low + $store_height}] $macro_step_y up]
+    set names [lsort $stores]
+    put_macro [$block findInst [lindex $names 0]] $x $y_high R0
+    put_macro [$block findInst [lindex $names 1]] $x $y_low R0
+  } elseif {[llength $stores] == 0} {
+    puts "flow: no fakeram7_256x32 in u_xform, transform store not placed"
+  } else {
+    error "expected two fakeram7_256x32 in u_xform, found [llength $stores]"
   }
-}
-# The stores are placed only once u_xform has them, so that the rest of the
-# flow runs on a netlist without; the floorplan check counts them.
-if {[llength $stores] == 2} {
-  set x [snap [expr {$core_urx - $store_width}] $macro_step_x down]
-  set y_low [snap [expr {$middle - $store_height}] $macro_step_y down]
-  set y_high [snap [expr {$y_low + $store_height}] $macro_step_y up]
-  set names [lsort $stores]
-  put_macro [$block findInst [lindex $names 0]] $x $y_high R0
-  put_macro [$block findInst [lindex $names 1]] $x $y_low R0
-} elseif {[llength $stores] == 0} {
-  puts "flow: no fakeram7_256x32 in u_xform, transform store not placed"
-} else {
-  error "expected two fakeram7_256x32 in u_xform, found [llength $stores]"
 }
 
 # Rows and taps. Row pieces too short to be of use, as in the channels

@@ -34,7 +34,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the narrow transform store. They are as wide as the core's and twice as
 # dense as M5 and M6 over the macros, because the macros draw two thirds of
 # the block's power through them.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_256x32} \
+# A configuration with other macros lists them (pdn_macro_cells).
+set macro_cells {fakeram_256x64 fakeram7_256x32}
+if {[info exists pdn_macro_cells]} {
+  set macro_cells $pdn_macro_cells
+}
+define_pdn_grid -name macros -macro -cells $macro_cells \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
