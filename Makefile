@@ -25,7 +25,7 @@ include wide/wide.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function eco-unit metal1-function bench-allones compact-place compact-place-equiv compact-early
+ci: model-check unit function eco-unit metal1-function bench-allones wide-bench wide-unit wide-place wide-place-equiv wide-early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function

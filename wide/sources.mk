@@ -12,7 +12,11 @@ WIDE_RTL_FILES = $(patsubst rtl/%,$(WIDE_RTL)/%,$(subst rtl/ncs_sram_256x64.sv,r
 WIDE_SRC_INPUTS = $(M1_SRC_INPUTS) $(WIDE_UNITS) wide/sources.mk
 
 .PHONY: wide-sources
+# Both lanes of a macro must share a row in every aligner request, which
+# holds when each group of lags starts on a multiple of 4 samples: at LAGS 2
+# the aligner would split a macro over two rows (review, DR-71).
 wide-sources: metal1-sources
+	@case "$(LAGS)" in 4|8) ;; *) echo "wide-sources: the derivative's window needs LAGS 4 or 8, not $(LAGS)"; exit 1;; esac
 	@if [ -f $(WIDE_DIR)/sources.stamp ] && $(STAMP) check $(WIDE_DIR)/sources.stamp $(WIDE_SRC_INPUTS); then \
 	  echo "wide-sources: inputs unchanged"; \
 	else \
