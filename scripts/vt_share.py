@@ -7,9 +7,11 @@ Cells are told apart by the kit's name endings (_L, _R, _SL). Taps, fillers
 and decaps are left out, and so are macros. The share is by count, and the
 share of area follows for information when the cell LEFs are given. The
 script exits 1 above the limit (32% by default) and 2 on a DEF it can't read.
-With --unit-limit, each unit (the first part of a cell's name, u_*), and the
-cells at the top level together, must also stay at or under that share; the
-spare cells (spare_*), which are SLVT by rule, are counted apart.
+With --unit-limit, each unit (the first part of a cell's name, one of the
+plan's units), and the cells at the top level together, must also stay at or
+under that share. The main reset synchronizer (u_rst_main) belongs to the top
+level, as in the plan's table of units. The spare cells (spare_*), which are
+SLVT by rule, are counted apart.
 """
 
 import argparse
@@ -43,11 +45,15 @@ def placed_cells(path):
     return cells
 
 
+UNITS = {"u_capture", "u_window", "u_aligner", "u_corr", "u_peak", "u_xform", "u_sss",
+         "u_subtract", "u_seq", "u_link"}
+
+
 def unit_of(name):
     if name.startswith("spare_"):
         return "spare cells"
     found = re.match(r"(u_\w+)\.", name)
-    return found.group(1) if found else "top level"
+    return found.group(1) if found and found.group(1) in UNITS else "top level"
 
 
 def cell_areas(lefs):
