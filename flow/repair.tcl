@@ -11,6 +11,11 @@ if {$buffer_outputs} {
   buffer_ports -outputs -buffer_cell $scan_buffer
   puts "flow: buffers in front of [llength [get_ports -filter direction==output *]] outputs"
 }
+if {$buffer_inputs} {
+  set count [llength [[ord::get_db_block] getInsts]]
+  buffer_ports -inputs -buffer_cell $scan_buffer
+  puts "flow: buffers behind [expr {[llength [[ord::get_db_block] getInsts]] - $count}] inputs"
+}
 
 estimate_parasitics -placement
 repair_design

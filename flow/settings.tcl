@@ -72,6 +72,9 @@ set setup_margin 40
 # A buffer in front of every output port, so that logic reading an output
 # back takes the net before the buffer and the port's load can't reach it
 set buffer_outputs 0
+# A buffer behind every input port but the clocks, so that no port drives a
+# long wire, whose delay a timing model lumps into the port's capacitance
+set buffer_inputs 0
 
 # A speed grade's own settings, named by its make include, come last
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {

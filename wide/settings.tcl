@@ -43,6 +43,11 @@ set eco_port_buffers 1
 # port nets, so the model's input setup moved with the top's load on them
 # (run record 2026-12-21-model-check). Every output gets a buffer of its own.
 set buffer_outputs 1
+# The first build's model at SS was 4.3 ps pessimistic in setup and 4.1 ps
+# optimistic in hold at smp_data[2], whose port drove 14.7 fF of wire to the
+# capture, and the ports with the longest nets differed most. Every input but
+# the clocks gets a buffer at its pin.
+set buffer_inputs 1
 # Setup gains about 9 ps from the repaired global route to the routed
 # database, so after the tree and on global routes repair aims at 30 ps, and
 # placement keeps 40.
