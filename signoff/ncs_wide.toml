@@ -81,6 +81,11 @@ model = ["wide/rtl/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# Not in the derivative: the frozen table's start, release 1.3's final
+# layout, holds eight of them, and its DEF reads only with their LEF
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
