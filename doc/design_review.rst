@@ -939,3 +939,279 @@ record of the release give the release build's.
      - None needed: ``scripts/clock_check.tcl`` judges insertion and skew over
        every sink of ``clk`` on the tape-out database.
      - the clock check of the derivative's final stage (``clock.rpt``)
+   * - DR-69
+     - Residual and capture writes carry whole 128-bit words with no write
+       mask. Worked on every timing from 0 to 1023 with the sets alternating:
+       spans that start or end at each of the four samples of a word, words
+       half outside their span, the primary span clamped at sample 0 for
+       timings under 18, and timing 1023 (pairs 502 to 639 and 776 to 913,
+       samples 1,004 to 1,279 and 1,552 to 1,827). Every sample of both sets
+       matched ``sat(x - r)`` with r = 0 outside the spans (27,955,086 checks,
+       no failure), ``resid_done`` came at most 4 cycles after release 1.3's,
+       and no span took more than 140 pairs. The residual never reaches row
+       255 (its last sample is at most 1,827, row 228). The capture's last
+       word (row 255 of macro 1) is written whole on its second pair.
+     - low
+     - None needed. A sample outside its span is written back as
+       ``sat(x - 0) = x`` from the searched set, which is the copy's value.
+     - ``wide_subtract_tb`` (``+test=timings``: 18 fixed timings at the
+       boundaries and 8 random ones); ``wide_capture_tb`` (cuts after 2,043
+       to 2,047 samples); ``test=timings`` and ``test=extremes`` of the
+       bench. The sweep over every timing is not in the project; it runs in
+       10 s and could become a run of the unit testbench.
+   * - DR-70
+     - The 6-cycle bound from a residual row's read to its write-back. For the
+       word of pairs 2j and 2j + 1 that leaves the counter in cycle c, lane
+       2w is requested in c + 2 and lane 2w + 1 in c + 3, and the whole-word
+       write is requested in c + 7: 5 and 4 cycles after the reads, against
+       4 in release 1.3, so the margin to the bound falls from two cycles to
+       one. The sweep of DR-69 measured at most 5 cycles from a lane's read
+       request to its write request on all 1,024 timings. The derivative
+       holds one pair's result (``first_result``, 64 bits) for a cycle, which
+       the specification's reason for the bound (no holding buffer) does not
+       foresee.
+     - low
+     - Fixed in the plan: the derivative's section gives the 5-cycle
+       figure and the 64-bit hold register, so that a later change of the
+       residual pipeline knows that one cycle is left.
+     - ``write_after_read``, ``read_then_write`` and ``whole_word`` in
+       ``ncs_subtract`` (every bench run); ``wide_subtract_tb`` (longest read
+       to write reported)
+   * - DR-71
+     - The aligner at LAGS 2. It requests lane m at row
+       ``sample_base[10:3] + (m < rotate)`` with ``rotate = sample_base[2:1]``.
+       At LAGS 4 and 8 a group starts at a multiple of 4, so rotate is 0 or
+       2 and both lanes of a macro share a row. At LAGS 2 the group at lag 2
+       has rotate 1, which puts lane 0 at row r + 1 and lane 1 at row r of
+       macro 0. The aligner run on the derivative's window gave 8,448
+       broadcast words bit-exact at LAGS 4 and 4,224 at LAGS 8; at LAGS 2
+       ``lanes_agree`` fired at the group of lag 2, and with assertions off
+       16,896 of the 135,168 broadcast samples were wrong, because the
+       window takes the address of lane 0 for both lanes. Nothing outside
+       simulation stops such a build: the Makefile's ``LAGS`` reaches
+       synthesis and the equivalence check, which would prove the wrong
+       netlist equal to its RTL.
+     - low
+     - Fixed: ``make wide-sources``, which every build of the derivative
+       needs, refuses a ``LAGS`` that is not 4 or 8, and the plan's
+       derivative section says why. The plan already rules LAGS 2 out for
+       pass time, so no released build is affected.
+     - ``make wide-sources LAGS=2`` (seen to fail); ``lanes_agree`` in
+       ``ncs_window`` in simulation
+   * - DR-72
+     - Two clients on one macro in one cycle, and one client on both lanes of
+       a macro at two addresses, apart from the aligner of DR-71. The
+       sequencer runs the capture, the primary search, the forward
+       transforms, the copy, the residual and the read-back one at a time,
+       and READ executes only while the sequencer is idle. Within a client:
+       stage 1 of the transforms requests one sample a cycle (``su``, then
+       ``sv`` 128 samples on, same lane); the read-back requests all four
+       lanes at one row; the capture and the residual write both lanes at
+       one row; the copy reads and writes whole rows. The only lost request
+       is one in the cycle after a half write, and after a cut the next
+       request to set 0 needs the ABORT executed (at least four cycles) and
+       a new command.
+     - low
+     - None needed.
+     - ``one_client``, ``lanes_agree``, ``whole_write`` and
+       ``no_request_in_merge`` in ``ncs_window`` in every bench run (all 12
+       runs pass); ``wide_window_tb`` (``reads``, ``capture``, ``random``)
+   * - DR-73
+     - ABORT in mid-word, and each reset in mid-word and around a half write.
+       A cut after the first pair of a word sends that pair as a half write,
+       which the window reads in t + 1 and merges in t + 2. Worked in the
+       reset simulation for both macros, row 255 among others, with ``rst_n``
+       falling early and late in each cycle and held for 1 and 8 cycles
+       (32 cases): a reset falling in the request cycle or in the read cycle
+       left the word as it was, one falling in the merge cycle or later left
+       it merged (new low half, old high half), and every other word of
+       set 0 was unchanged. No word was torn. ``fab_rst_n`` reaches neither
+       the capture nor the window; it can only discard the ABORT or the
+       ACK, as the interface's section Abort says.
+     - low
+     - None needed. After ``rst_n`` the set is undefined anyway (interface,
+       section Windows and passes), so the outcome is stricter than the
+       specification asks.
+     - ``wide_capture_tb`` (cuts at residues 0 to 3 with stalls, after 0 to
+       8 and 2,043 to 2,047 samples, resets after 1,001 to 1,008 samples);
+       ``wide_window_tb`` (``resets``); ``test=abort`` and
+       ``test=abort_resets`` of the bench. No project test reads a word back
+       after a reset in its merge cycle.
+   * - DR-74
+     - The search's rows from two macros. At rotate 2 the aligner reads
+       samples 8r + 4 to 8r + 7 from macro 1 at row r and 8r + 8 to 8r + 11
+       from macro 0 at row r + 1, and rotates the four lane words into
+       sample order three cycles later. The aligner run of DR-71 compared all
+       8,448 broadcast words of a LAGS 4 search with the samples of set 1.
+     - low
+     - None needed.
+     - ``test=workload`` and ``test=timings`` (results bit-exact);
+       ``wide_window_tb`` (``reads``: groups from lags 0, 4, 1,016 and 1,020)
+   * - DR-75
+     - The merged write. In its second cycle the half write takes the kept
+       half from the macro's read data pins, through an AO32 a bit, into the
+       same macro's write data pins, and the request register needs a hold
+       enable for that second cycle. In the routed database the path keeps
+       396.5 ps of setup at SS (``u_set0_m0`` ``wd_in[26]``: 239.8 ps from
+       the clock to ``rd_out``, 167.7 ps in an AO32x2 driving 14.6 fF) and
+       181 ps of hold at FF, on the macro's typical view. The cost is in
+       area: ``u_window`` grows from 3,439 to 4,406 cells and from 543 to
+       655 um2 of cells, of which 512 AO32 (59.7 um2) and the enables of 556
+       request bits, for a write that happens at most once per ABORT. The
+       floorplan reads 58.4% against 57.7 +- 1, 71 um2 from the outline
+       check's edge.
+     - low
+     - None needed for timing. At the next RTL change, make the cut a read
+       and whole write in the capture: read the word's high lane through
+       the window, then write ``{win_rd high lane, first pair}`` three cycles
+       later. That takes a 64-bit select in place of about 1,000 cells and
+       100 um2, and drops the macro-to-macro path and the lost-request
+       cycle.
+     - sign-off's slack check (setup and hold at the window macros' pins);
+       the flow's routed timing report; ``wide_capture_tb`` and
+       ``wide_window_tb`` for the function
+   * - DR-76
+     - The power goal of 56 mW with 4.0 mW a 256x128 macro. The stated
+       figures are 4 x 4.0 + 2 x 1.2 = 18.4 mW, as in the compact derivative.
+       The views of the 256x64 and the 256x128 both charge 1.345 pJ at each
+       clock edge and leak 128.9 uW. In the duty run each window macro's
+       gated clock ran 24.7% (set 0) and 23.8% (set 1) of 250,498 cycles,
+       against 24.2% and 23.3% for each of eight 256x64 macros in release
+       1.1, so the window's views fall from about 6.9 to 3.5 mW. With the
+       compact derivative's 48.05 mW that puts the block near 44.6 mW.
+     - low
+     - None needed. The figure rests on the kit's abstract macro views; a
+       real 256x128 at twice the energy an access would bring the views back
+       to about 6.9 mW and the block to about 48 mW, still under 56.
+     - sign-off's power goal (``power_mw``) on ``test=workload``
+   * - DR-77
+     - The top keeps its channel order. Against release 1.3's final layout,
+       both the floorplan and the routed layout of the derivative have the
+       same 124 ports with the same order on each edge (west 36, north 70,
+       south 18). Every west port stands exactly 21.6 um above its place in
+       the compact derivative, and the north and south ports are unmoved.
+       Two consequences are not written down. The derivative is not
+       pin-compatible with the compact derivative in the same slot: a top
+       built for it must move its stream channel up by 21.6 um, with
+       ``clk`` and ``rst_n`` at y 90.01 and 89.87 um against 68.41 and
+       68.27 um. And ``clk`` now enters 21.0 um above the middle of the west
+       edge (15% of its height), where the plan's floorplan rule asks for
+       the middle within 5%, and the floorplan check's draft change for the
+       window row only asks that these ports stand above the row.
+     - low
+     - Fixed in the plan's derivative section (clock pin's place and why)
+       and the integration notes (the west edge's pin places against the
+       compact derivative's).
+     - sign-off's ``[frozen]`` table (ports and pin order against release
+       1.3's final layout); the floorplan check's pin order (``--pin-order``)
+       and port rules
+   * - DR-78
+     - The window's clock gate, reset in a merge and scan. The gate is open
+       from the cycle a request arrives until its data is taken, and the
+       held ``lane_ce`` keeps it open for both cycles of a half write. Its
+       enable keeps 129.5 ps of setup at SS (from ``u_xform.beat`` through
+       the OR of the clients' requests) and 135 ps of hold at FF. Reset acts
+       synchronously, so a merge whose write is registered is performed at
+       the next edge and a reset in the read cycle drops it (DR-73). In
+       shift the gates are open and the macros take writes from the shifting
+       request registers, as in release 1.3, and ``merging`` is an ordinary
+       scan flop on its chain.
+     - low
+     - None needed.
+     - sign-off's slack check (clock gating checks of the window gates);
+       ``make wide-scan-shift``; ``make wide-reset-xcheck``
+   * - DR-79
+     - Channel demand on the 84 um pin edges. The floorplan draft lets about
+       266 of a pair's 538 pins leave through the 5.04 um mouth and the rest
+       rise to M6 and turn north over the macros. In the build the placer put
+       the request and read data registers of all four window macros in the
+       band east of the row (medians at x 89 to 95 um, set 0's about 70 um
+       east of its channel), so the pins leave the row eastward on M6, the
+       one horizontal layer that a macro leaves free. 940 wires cross
+       x 80.5 um at the row's east end and 929 cross set 1's m1 at x 71 um,
+       of about 1,120 M6 tracks over its 84 um less the straps (83%), while
+       95 and 38 wires leave through the mouths of set 0 and set 1. The first
+       pass of global route overflowed 5,991 tracks (compact derivative
+       2,128), the tightest spot was 120% at (74.1, 36.5) um over set 1's m1
+       (compact derivative 102%), and 4.2% of the die stood above 100%
+       (0.0%). The region map (24 by 16) puts the column over the east half
+       of set 1's m1 and its halo at 84 to 112% of its horizontal tracks from
+       the south edge up to y 77 um, and the band east of the row (x 89 to
+       104 um) at up to 95% of its vertical tracks. Detailed routing
+       finished with no violation and setup keeps +51.1 ps, so nothing fails
+       yet, but about 190 M6 tracks are left at the row's east end.
+     - medium
+     - Partly fixed. The plan describes the routes as they are and names
+       the row's east end as the derivative's tightest routing, as DR-62
+       does for the compact derivative's strip, and the channels were
+       widened to 7.04 um after the mouth of set 0's channel overflowed by
+       one track in a later run (run record 2026-12-21-wide-trial). A trial
+       with each set's window cells fenced above its own channel overflowed
+       17 edges and was not kept. The routed what-if of a spare gate in the
+       band east of the row was not made and stays open.
+     - the flow's global route overflow and the routed summary (router
+       violations, design rule markers); ``scripts/region_map.tcl``, run by
+       hand. No make target or check covers the what-if.
+   * - DR-80
+     - Static drop with 4.0 mW a 256x128 macro, hold at FF, and the clock
+       tree with four fewer macro clock pins. With each window macro at
+       4.88 mW (set 0) or 4.85 mW (set 1) and each store at 2.93 mW, the
+       worst drop is 3.95 mV on ``VDD`` (0.56%) and 3.22 mV on ``VSS``
+       (0.46%), both at the transform store, exactly as in the compact
+       derivative under the same run. The window macros see 1.56 mV (0.22%),
+       against 1.92 mV (0.27%) for the compact derivative's set 0, which
+       bears out the draft's argument that the straps' pitches, not the
+       macro's height, set the lateral runs. The flow reads hold at FF at
+       +8.1 ps (a scan hop from ``u_xform.xf_pair[46]`` to
+       ``u_aligner.row_samples[85]``), the aim. The tree has 10,382 sinks
+       with 6 macros: insertion 256.5 ps and skew 30.0 ps at SS, 156.7 and
+       19.9 ps at FF, against 242.8 and 27.4 ps, 146.7 and 16.3 ps in the
+       compact derivative, with ``clk`` entering 21 um above the middle of
+       the west edge.
+     - low
+     - None needed. Sign-off's ir check reads the derivative (run record
+       2026-12-21-release-1.6), and the integration notes give its own
+       clock figures, since a top balances its tree to the block's mean
+       arrival.
+     - sign-off's ir check and slack check (hold at FF) of ``ncs_wide``; the
+       clock check of the final stage (``clock.rpt``)
+   * - DR-81
+     - Spare cells, with the compact derivative's plan and settings. The
+       stage found 889 control points (829 in the compact derivative, since
+       the capture's new registers count and four window gates are gone),
+       892 candidate centres (948) and 20 clusters (19), with 582 cells in
+       57.24 um2. Every control point has a gate of its own cluster within
+       13.9 um, and all 877 control registers keep 40 ps with a fix at
+       15 um. The strip above the window row is the correlator's (its cells
+       take about 60% of the free area) and holds one control point,
+       ``u_corr.u_gate``, whose lone cluster ``c17`` at (70.2, 114.2) um has
+       its flop beside ``u_corr.step[5]``, 21.3 um from the centre. Five
+       control registers have no usable spare flop within the reach, where
+       the compact derivative had none: ``u_capture.second_pair[29]``
+       (15.1 um), ``u_peak.peak_timing[4]`` (15.2 um, gated),
+       ``u_sss.sss_done`` (16.3 um, gated) and the two flops of
+       ``u_link.u_rst_main_fifo`` (19.7 and 21.6 um). The last two are
+       reset synchronizer flops with an asynchronous clear and on no chain,
+       so no spare scan flop can stand in for them, and the compact
+       derivative met them only because a flop stood near.
+     - low
+     - Not changed in the spare stage, whose settings the released
+       tape-out databases share. In the release build (run 4 of the run
+       record 2026-12-21-wide-trial, 18 clusters) every control register
+       but the two synchronizer flops has a flop within the reach. The plan
+       says that these two are counted, lie at 19.7 and 21.6 um, and can't
+       be served by a spare scan flop; the reach report still lists them.
+     - the spare stage's reach report (``spare_reach.rpt``) and insertion
+       report (``spare_insert.rpt``); no check fails on a register beyond the
+       reach for flops
+   * - DR-82
+     - DR-75 and DR-78 timed again on the build. The merged write of
+       ``u_set0_m1`` is now the worst path out of any window macro: its AO32
+       stands away from the pins and repair added two inverters, and it keeps
+       298.1 ps of setup at SS (``wd_in[57]``), against 396.5 ps before. The
+       window gates' enables keep 149.7 ps of setup at SS and 143.6 ps of
+       hold at FF, and paths into the window macros keep 8.25 ps of hold at
+       FF, which is the flow's aim.
+     - low
+     - None needed.
+     - sign-off's slack check; the flow's routed timing report

@@ -540,3 +540,175 @@ limits. At the board's 10 fF the block keeps 6.8 ps more at ``smp_valid``
 ``cmd_valid``, which a top may leave unused. With the model check timing the
 block at the same loads (run record 2026-12-21-model-check), every port agrees
 within 0.8 ps at SS and FF.
+
+The wide-window derivative
+--------------------------
+
+Release 1.6 adds the configuration ``ncs_wide`` for a modem whose memory list
+takes the window store as 256x128 instances (plan, section Wide-window
+derivative). Each window set is two ``fakeram_256x128`` in place of four
+``fakeram_256x64``, and the block goes into the compact derivative's slot with
+the compact derivative's outline. It holds release 1.3's function, so its
+behaviour at the ports, its revision (3), the budgets in nanoseconds and the
+sections above on aborting a window, reset and test hold for it unchanged,
+with the chain lengths given below. As in the compact derivative, its revision
+field is base logic. It was implemented afresh from synthesis with its own
+window store, floorplan, tree, wiring and spares, and its tape-out database
+has its own checksum (``wide/tape-out.sha256``, d118d209). ``make wide-views``
+writes its views into ``build/wide/spare/views`` and checks them as ``make
+views`` does. A top takes the derivative in the compact derivative's slot,
+so the figures below are given against the compact derivative's.
+
+What stays the same for the top:
+
+* The outline (a die of 193.158 x 137.970 um), the layers (M1 to M7 for
+  signals, M8 and M9 for supply) and the ``VDD`` and ``VSS`` pins on the M9
+  straps, 17 and 18 of them at the compact derivative's places.
+* Each port keeps release 1.3's edge, layer and order along its edge, which
+  the pin order check of ``make wide-views`` confirms against release 1.3's
+  pin file. The link ports on the north edge and the test ports on the south
+  edge keep the compact derivative's places.
+* The constraints are release 1.3's. ``clk`` runs at 888.9 ps and ``fab_clk``
+  at 500 MHz, the port budgets (the stream's 330 ps, the link's 0.9 ns) are
+  unchanged, and the port resets are bounded at 800 ps with no hold check.
+* The function, the crossings, the resets and the test mode are as above.
+
+What differs:
+
+=============================  ==================================  ==================================
+View or figure                 Compact derivative                  Wide-window derivative
+=============================  ==================================  ==================================
+Window macros                  eight ``fakeram_256x64`` along the  four ``fakeram_256x128`` in one
+                               north and south edges               row along the south edge from the
+                                                                   west corner, x 2.16 to 83.19 um,
+                                                                   y 2.16 to 86.16 um
+Transform store                two ``fakeram7_256x32`` flush       the same
+                               east, y 25.92 to 111.12 um
+West edge pins                 y 68.268 to 88.188 um               y 89.868 to 109.788 um, each
+                                                                   21.6 um higher (table below)
+Abstract (``ncs.lef``)         its own                             the compact derivative's but for
+                                                                   the 36 west pins and the west
+                                                                   ends of 17 M8 straps
+Output ports                   driven by the logic, which reads    each driven by a ``BUFx2`` of its
+                               ``smp_ready`` and ``cmd_ready``     own
+                               back from the port
+Liberty, netlist, SPEF, GDS    the compact derivative's layout     the derivative's own layout
+``clk`` insertion, skew at SS  242.8 ps, 27.4 ps                   253.0 ps, 34.4 ps (registers
+                                                                   alone 251.5 ps, 23.1 ps)
+``clk`` insertion, skew at FF  146.7 ps, 16.3 ps                   158.5 ps, 25.0 ps (registers
+                                                                   alone 158.2 ps, 21.2 ps)
+``fab_clk`` insertion, skew    83.3 ps, 4.7 ps at SS, 49.1 ps,     100.3 ps, 3.6 ps at SS, 61.2 ps,
+                               4.7 ps at FF                        3.3 ps at FF
+``clk`` reference register     ``u_corr.g_sector[0].g_lag[3]``     ``u_capture.even_sample[30]``
+                               ``.u_lane.quad_re[33]``
+``clk`` early, late at SS      206.6, 248.2 ps (mean 227.4)        216.8, 253.9 ps (mean 235.4)
+``clk`` early, late at FF      125.1, 147.3 ps (mean 136.2)        135.5, 156.5 ps (mean 146.0)
+``fab_clk`` reference          ``u_link.u_cmd_fifo.store[2][25]``  ``u_link.u_rpt_fifo.rd_data[0]``
+``fab_clk`` early, late, SS    72.8, 89.6 ps (mean 81.2)           88.6, 108.1 ps (mean 98.4)
+``fab_clk`` early, late, FF    43.2, 51.6 ps (mean 47.4)           54.7, 64.8 ps (mean 59.7)
+earliest clock-to-output       145.5 ps SS, 82.1 ps FF             235.0 ps SS, 128.7 ps FF
+                                                                   (``rpt_data[27]``)
+reset bound for the models     738 ps SS, 762 ps FF                712 ps SS, 747 ps FF
+scan chains (flops)            0 to 4 1,466 as shifted in, 5 and   0 to 2 1,480 as shifted in, 3 to
+                               6 1,465 inverted, 7 394             6 1,479 inverted, 7 394
+power and drop on the          48.05 mW (28.8 mW macros)           see the run record
+workload                                                           2026-12-21-release-1.6
+spare cells                    589 in 19 clusters, 15 um reach     553 in 18 clusters, 15 um reach
+=============================  ==================================  ==================================
+
+The insertion and skew come from the finish stage of ``make wide-final`` on
+the tape-out database, and the reference registers and arrivals from the
+model check of ``make wide-views`` (``build/wide/spare/views_work``), with the
+compact derivative's from the same steps of its own build. A top that holds
+the derivative balances its ``clk`` tree to the derivative's mean arrival,
+8.0 ps later at SS and 9.8 ps later at FF than the compact derivative's, and
+its ``fab_clk`` tree 17.2 ps later at SS and 12.3 ps later at FF. The
+earliest clock-to-output is 89.5 ps later at SS and 46.6 ps later at FF, which
+the top's hold budget on the report link gains. The chain lengths are those
+of the chain report of ``make wide-place``, where the derivative's 96 more
+flops lengthen the chains on ``clk``.
+
+Pins of the west edge
+~~~~~~~~~~~~~~~~~~~~~
+
+The window row and its halo cover the west edge up to 88.32 um, so the west
+edge's 36 ports move up together by 21.6 um, the least multiple of 2.16 um
+that puts ``rst_n`` above the halo. Each pin stays on its M4 track, and the
+order and pitch along the edge are those of the compact derivative.
+
+==========================  ============================  ============================
+West edge, bottom to top    Compact derivative, y (um)    Wide-window derivative, y (um)
+==========================  ============================  ============================
+``rst_n``                   68.268                        89.868
+``clk``                     68.412                        90.012
+``smp_data[*]``, 32 pins    68.508 to 78.876              90.108 to 100.476
+``smp_valid``               87.756                        109.356
+``smp_ready``               88.188                        109.788
+==========================  ============================  ============================
+
+The derivative is therefore not pin-compatible with the compact derivative in
+the same slot. A top built for the compact derivative must move its stream
+channel, with ``clk`` and ``rst_n``, up by 21.6 um (DR-77). ``clk`` now
+enters 21 um above the middle of the west edge. The link and test channels
+stay where they are. ``make wide-pins`` writes the pin file
+(``wide/pins.csv``) from the compact derivative's, and the pin order check
+passes on the west (36 ports), north (70) and south (18) edges.
+
+The abstract differs from the compact derivative's in the 36 west pins and
+in the west ends of eight ``VDD`` and nine ``VSS`` M8 straps, which lie up to
+0.7 um from the compact derivative's. The block's grid keeps release 1.3's
+layers, widths and pitches, and its macro grid takes the ``fakeram_256x128``.
+The M9 pins, which the top straps onto, are the compact derivative's: ``VDD``
+at 7.26 + 10.8 k um for k = 0 to 16 and ``VSS`` at 4.06 + 10.8 k um for
+k = 0 to 17, each running from y = 2.151 to 135.819 um.
+
+Port buffers and timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative reads ``smp_ready`` and ``cmd_ready`` back from their
+port nets, so its model's setup at ``smp_valid`` and ``cmd_valid`` holds only
+up to those outputs' max_capacitance (run record 2026-12-21-model-check). The
+derivative puts a ``BUFx2`` in front of every output port, so no logic reads
+a port net, and no input's setup moves by 0.5 ps or more between the board's
+load and the outputs' max_capacitance. With the output buffers alone, the
+derivative's first build (tape-out DEF 9f229f2f) failed the model check of
+``make wide-views`` at SS at ``smp_data[2]``. There the model was 4.3 ps
+pessimistic in setup and 4.1 ps optimistic in hold, because the port drove
+14.7 fF of wire to the capture and a model lumps such a wire into the port's
+capacitance. The release build therefore also puts a buffer at the pin of
+every input but ``clk`` and ``fab_clk`` before placement repair. The
+placement repair of ``make wide-place`` added 68 of them beside the 43
+output buffers.
+
+Timing-driven global placement had already given nine stream inputs a
+buffer of their own, and the port buffers were not added where a port already
+drove a single buffer. In the tape-out database ``smp_data[1]``, ``[2]``,
+``[3]``, ``[4]``, ``[8]``, ``[9]``, ``[10]`` and ``[28]`` therefore drive 3.4
+to 8.0 fF of wire to a buffer 27 to 46 um from the pin, while every other
+input but ``fab_rst_n`` (2.1 fF, 17 um) drives under 1 fF to a buffer within
+5 um of its pin. Those eight are the only compared inputs whose model
+differs from the block by more than 0.2 ps. The model check of
+``make wide-views`` passed at both corners, with every compared port within
+2.0 ps at SS and 2.5 ps at FF. The largest differences are at
+``smp_data[10]``, whose buffer stands 43 um in, where the model is 2.0 and
+2.5 ps pessimistic in setup and 1.9 and 2.1 ps optimistic in hold (SS and
+FF). The FF figure leaves 0.5 ps to the check's 3 ps tolerance. The outputs
+were pessimistic in the model by the pessimism removal that the block credits
+between its reference register and the register that drives the output,
+11.1 to 30.9 ps at SS and 5.6 to 17.5 ps at FF (``smp_ready`` the largest),
+which the top can't credit. With that credit set aside they agreed within
+0.6 ps.
+
+Under the 800 ps bound, the models' setup arcs for ``rst_n`` and
+``fab_rst_n`` show 87.7 and 84.5 ps more slack than the block at SS, and 52.8
+and 52.3 ps more at FF (the same check). When the top times its reset paths
+through the derivative's models, it must therefore bound them at 712 ps at SS
+and 747 ps at FF in place of 800 ps, 26 and 15 ps tighter than for the
+compact derivative.
+
+The specification gives 4.0 mW for each ``fakeram_256x128`` and 1.2 mW for
+each ``fakeram7_256x32``, which sign-off's power check adds to each instance.
+The kit's views give every fakeram size the same energy an access, so the
+macros' power, and the drop taken with it, stay estimates as described under
+Estimates. The power on the workload, the drop and the sign-off timing are in
+the run record 2026-12-21-release-1.6.

@@ -1267,3 +1267,269 @@ hops without keeping them: in shift at FF the hop into the spare keeps
 +21.0 ps of hold and the hop into the register +30.6 ps (+19.9 ps before),
 +51.2 and +71.0 ps at SS, and setup keeps over 9.8 ns in shift and 740 ps in
 function (run record 2026-12-21-release-1.5).
+
+Wide-window derivative
+----------------------
+
+Release 1.6 is a derivative for a modem whose memory list takes the window
+store as 256x128 instances: each window set is two ``fakeram_256x128``
+(16.72 x 84.0 um, 269 pins on one 84 um edge on M4) in place of four
+``fakeram_256x64``, so the block carries four window macros and the two
+``fakeram7_256x32`` of the transform store. It keeps release 1.3's function
+at every port, reports revision 3 and goes into the compact derivative's slot
+(at most 26,714 um2 at 1.4 to 1, 56 mW). It is implemented from synthesis with
+its own window store RTL, floorplan, grid, placement, tree, routing and
+spares. Its files are in ``wide/`` (units, model, unit benches, settings,
+macro script, pin file, make includes, tape-out checksum) and its build in
+``build/wide``, and the sign-off configuration is ``ncs_wide``. The power
+figures of the specification are 4.0 mW a 256x128 macro (2.0 mW a 256x64
+scaled by its bits) and 1.2 mW a store macro. The kit's views give every
+fakeram size the same energy an access, so the grid is sized with the stated
+figures.
+
+Window store
+~~~~~~~~~~~~
+
+Word r of macro w of a set holds samples 8r + 4w to 8r + 4w + 3, the first
+pair in bits [63:0] and the second in [127:64], so a row of eight samples is
+still one address in both macros of the set. The clients are release 1.3's
+with their ports unchanged. They still drive ``win_req_t [1:0][3:0]`` (set,
+lane) with 64-bit lanes, and ``ncs_window`` maps lanes 2w and 2w + 1 to the
+low and high half of macro w, so lane m holds exactly the samples that macro
+m held in release 1.3. ``ncs_window_macro`` registers both lanes' requests as
+one macro request and keeps a 64-bit read data register a lane, loaded only
+when that lane is accessed. A request in cycle t is performed at the end of
+t + 1 and its data is in ``win_rd[set][lane]`` throughout t + 3, held until
+that lane's next access, as in release 1.3. Each macro has its own clock
+gate, so the block has four window gates in place of eight.
+
+The macro has no write mask, so every write carries the whole 128-bit word:
+
+=================  ===========================================================
+Client             How its writes become whole words
+=================  ===========================================================
+``u_capture``      holds the first pair of a word (``first_pair``, 64 bits)
+                   and writes both lanes with the second pair
+``u_subtract``     the row copy writes whole rows; the residual holds the
+                   result of a word's first pair (``first_result``, 64 bits)
+                   and writes both lanes with the second pair's result
+cut capture        the held first pair alone is written as a half write, which
+                   the window turns into a read of the word and, a cycle
+                   later, a write with the other half from the macro's read
+                   data
+=================  ===========================================================
+
+The residual still runs two samples a cycle, because the transform store
+gives two regenerated samples a cycle. Each span's pair range is widened to
+whole words, down to an even pair and up to an odd one, with r = 0 outside
+the span. A sample written back outside its span is the copied sample
+unchanged, since sat(x - 0) = x and the copy has already put x there.
+
+The window checks its requests with four assertions a macro, which no bench
+run has fired:
+
+========================  ====================================================
+Assertion                 Rule
+========================  ====================================================
+``one_client``            at most one client requests the macro in a cycle
+``lanes_agree``           both lanes requested together have one address and
+                          one direction
+``whole_write``           a write covers both lanes, or is the capture's
+                          write of the low lane alone
+``no_request_in_merge``   no request arrives in the cycle in which a half
+                          write reads its word
+========================  ====================================================
+
+**Write-back within 6 cycles.** Take the word of pairs 2j and 2j + 1 in macro
+w, whose first pair leaves the residual's counter in cycle c. The store read
+of pair 2j is requested in c + 1, the set read of lane 2w (E0) in c + 2 and
+of lane 2w + 1 in c + 3. Lane 2w's data is in ``win_rd`` in c + 5, pair 2j's
+result is registered in c + 6 (E2) and held, pair 2j + 1's in c + 7, and the
+whole-word write is requested in c + 7 (E3) and performed at the end of
+c + 8. The write request follows the lanes' reads by 5 and 4 cycles, against
+4 in release 1.3, so a row is written back within 6 cycles with one cycle to
+spare, where release 1.3 had two. The 64-bit ``first_result`` is the one
+holding register that the specification's reason for the bound did not
+foresee; a later change of the residual pipeline has this one cycle left
+(DR-70). ``ncs_subtract`` keeps release 1.3's two assertions in a
+per-macro form: ``write_after_read`` (a write to macro w at row r was
+preceded by a read of each of its lanes at row r within 1 to 6 cycles) and
+``read_then_write`` (every lane read is written within 6 cycles), and
+``whole_word`` adds that a residual or copy write covers both lanes.
+
+**Clients on one macro.** The sequencer runs the capture, the primary search,
+stage 1 of the forward transforms, the row copy, the residual and the
+read-back one at a time, as in release 1.3, so two clients never request one
+macro in one cycle. What is new is that one client could hit both lanes of a
+macro at two addresses in one cycle. The capture and the residual write both
+lanes of one word, the transform reads one lane a cycle, and the copy and the
+read-back take whole rows. The aligner requests lane m at row
+``sample_base[10:3] + (m < rotate)`` with ``rotate = sample_base[2:1]``. A
+group of lags starts at a multiple of ``LAGS``, so at LAGS 4 and 8 rotate is
+0 or 2 and both lanes of a macro share a row. At LAGS 2 rotate can be 1 or 3,
+which would split macro 0 or 1 over two rows, so the derivative needs LAGS 4
+or 8, and ``make wide-sources`` refuses any other (DR-71). A half write holds
+its macro for two cycles (read at the end of t + 1, merged write at the end
+of t + 2), and only a request in t + 1 would be lost. After a cut the next
+request to set 0 needs the ABORT executed and a new command, many cycles
+away.
+
+**Pass time.** Only the residual changes length. Widening a span to whole
+words adds at most one pair at each end, so a pass grows by at most 4 cycles.
+A span of 274 samples covers at most 70 words, so the residual step is at
+most 1 + 2 x 140 + 6 = 287 cycles, against 283 in release 1.3, and
+``span_pairs`` in ``ncs_subtract`` asserts that a span has at most 140 pairs.
+The locked bench measures 19,258 cycles a pass at LAGS 4
+(``bench_pass_cycles``), against 19,255 for release 1.3 and the limit of
+22,000.
+
+**Cut capture.** ABORT must leave every pair of samples 2k and 2k + 1 that
+was taken at its place and the rest of set 0 as it was (interface, section
+Abort). When the capture is cut after the first pair of a word, that pair is
+written and the word's high half kept. For example, a capture cut after
+2,047 samples has written words 0 to 510 whole; samples 2,044 and 2,045 are
+the first pair of word 511 (macro 1, row 255), and sample 2,046 is taken but
+unpaired. The window writes 2,044 and 2,045 into the low half and keeps the
+old 2,046 and 2,047 in the high half. A cut after 1,001 samples writes
+nothing more, because sample 1,000 has no partner. A main-domain reset during
+the two cycles drops the request register, so the word is either written
+whole or not at all (DR-73).
+
+The capture gains 64 flops (123 to 187), the residual 64, and the window
+loses 32, so the block has 96 more flops than release 1.3. The merged write
+costs the window 512 AO32 and hold enables on its request registers, about
+110 um2 for a write that happens at most once an ABORT. Doing the
+read-modify-write in the capture would cost a 64-bit select instead, and the
+review recommends it for any later change of the RTL (DR-75). The RTL was
+frozen after its first full pass of the locked bench.
+
+Unit benches
+~~~~~~~~~~~~
+
+Each changed unit has a unit testbench in ``wide/tb`` that runs release
+1.3's unit (the twice-patched source with ``_v13`` added to the module names,
+written by make into ``build/wide/unit/v13``) beside the new one on the same
+stimulus, and reads every set of both windows back through the read-back
+lanes. The capture's cuts come after 0 to 8 samples, at each of the four
+samples of a word with stalls, and after 2,043 to 2,047 samples. The
+subtractor runs 18 timings at the span boundaries (every residue mod 4,
+timings under 18 where the primary span is clamped to sample 0, and 1023)
+and 8 random ones. Resets come alone, in every kind of traffic, and with a
+read, a whole write or a half write in the first cycle after them. ``make
+wide-unit`` runs all three. Each unit also has a sign-off configuration of
+its own (``ncs_wide_window``, ``ncs_wide_capture``, ``ncs_wide_subtract``),
+whose bench, coverage and mutants ``make wide-unit-signoff`` runs:
+
+==============  ======  ========  ================  ================
+Unit            Lines   Branches  Mutants           Control mutants
+==============  ======  ========  ================  ================
+window          100%    100%      25 of 30 (miss)   18 of 20
+capture         100%    100%      30 of 30          20 of 20
+subtractor      100%    100%      29 of 30          20 of 20
+==============  ======  ========  ================  ================
+
+The window misses the bar of 85% (26 of 30). Five of its survivors hold a
+macro's clock gate open, one inverts the gate's test pin and one changes the
+reset value of an address register that is never read before it is loaded.
+None changes an output of the unit, so no test at its ports can catch them,
+and the sign-off's proof did not decide them within its time. They stay as a
+listed miss. ABORT in the middle of a residual is not a unit case, because
+the subtractor has no abort input and the pass goes on (interface, section
+Abort). In the locked bench, ``test=abort_resets`` puts 12 ABORTs in the last
+cycles of a residual and none in its middle.
+
+Outline, macros and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is the compact derivative's: a die of 193.158 x 137.970 um
+(26,650 um2) and a core of 188.838 x 133.650 um. The macros take 6,320 um2
+as before (four of 1,404.5 um2 against eight of 702.2), and the derivative's
+netlist has 8,423 um2 of cells, so the floorplan starts at 58.4%. The
+floorplan check holds it to 58.4% +- 2 and the outline check to +- 1.
+
+Two 84 um macros do not stack in the 133.65 um core, so the four window
+macros stand in one row along the south edge from the west corner, set 0
+west of set 1 (``wide/macros.tcl``, which the floorplan sources in place of
+the released set placement when the settings name it). In each pair m0 is
+mirrored so that its pins face east into a channel and m1 faces west into
+the same channel, with the clock end at the top, at the channel's mouth,
+where the macro's own clock buffer stands beside its pin. The store stays at
+the middle of the east edge with its pins facing west, beside the transform
+unit and the secondary search.
+
+==============================  ===============================================
+Place                           Wide derivative (compact derivative)
+==============================  ===============================================
+Set 0, m0 and m1                x 2.16 (MY) and 25.92 um (R0), y 2.16 to
+                                86.16 um, flush with the south edge (north
+                                edge, four macros)
+Set 1, m0 and m1                x 42.71 (MY) and 66.47 um (R0), same y (south
+                                edge, four macros)
+Row's east end                  x 83.19 um (sets' east end, 79.20 um)
+Pin channels                    7.04 um, under placement blockages (5.04 um)
+Strip above the row             y 88.32 to 135.81 um past the halo, open east
+Transform store                 x 182.63 um, flush east, y 25.92 to
+                                111.12 um (same)
+Halo                            2.16 um round each macro (same)
+==============================  ===============================================
+
+A pair puts 538 pins into its channel, 6.9 a micron of its length. The
+macros obstruct M1 to M4 alone, so a pin leaves up the channel on M3, M5 and
+M7 to its mouth, or rises to M6 and crosses a macro. Each micron of mouth
+gives about 53 tracks after global routing's reserve, 266 at the compact
+derivative's 5.04 um. The trial routed that width without overflow, but once
+the outputs were buffered the mouth of set 0's channel overflowed by one
+track, so the channels are 7.04 um (about 372 tracks), the most that keeps
+the row west of the first test port on the south edge (run record
+2026-12-21-wide-trial). In the build the placer puts the window registers,
+the capture and the aligner in a band east of the row and the correlator in
+the strip above it, so most pins leave the row eastward on M6 and about 930
+wires cross set 1's east macro, 83% of its M6 tracks. The row's east end is
+the derivative's tightest routing, as the west strip is the compact
+derivative's (DR-62, DR-79). Detailed routing ends with no violation.
+
+Every port keeps release 1.3's edge and the order on its edge, which the
+sign-off's ``[frozen]`` table proves against release 1.3's final layout. The
+link ports on the north edge and the test ports on the south edge keep the
+compact derivative's places. The row covers the west edge up to its halo at
+88.32 um, so the west edge's 36 ports (the stream, ``clk`` and ``rst_n``)
+move up together by 21.6 um, the least multiple of 2.16 um that puts
+``rst_n`` above the halo and keeps each pin on its M4 track. ``clk`` now
+enters 21 um above the middle of the west edge, where release 1.3's rule
+asks for the middle within 5%, and the floorplan check asks instead that the
+west ports stand above the row. A top built for the compact derivative must
+move its stream channel up by 21.6 um (DR-77, integration notes).
+
+Ports and timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative read ``smp_ready`` and ``cmd_ready`` back from their
+port nets, so its model's input setup moved with the top's load on those
+outputs (run record 2026-12-21-model-check). The derivative puts a buffer in
+front of every output (``buffer_outputs``), so nothing inside reads a port
+net. Its first build then failed the model check at SS at ``smp_data[2]``,
+4.3 ps pessimistic in setup and 4.1 ps optimistic in hold, with 14.7 fF of
+wire from the port to the capture; the ports with the longest nets differed
+most. A timing model lumps such a wire into the port's capacitance, so the
+derivative puts a buffer behind every input but the clocks
+(``buffer_inputs``, 68 buffers). The model check then passes within 2.0 ps at
+SS and 2.5 ps at FF, 0.5 ps inside its tolerance. Eight stream inputs
+(``smp_data[1]``, ``[2]``, ``[3]``, ``[4]``, ``[8]``, ``[9]``, ``[10]`` and
+``[28]``) still reach their first buffer over 27 to 46 um of wire (3.4 to
+8.0 fF), and they are the only inputs where the model and the block differ
+by more than 0.2 ps. Why placement left those buffers away from the pins was
+not traced, so part of the gain at ``smp_data[2]`` (from 4.3 to 1.2 ps) may
+come from the new placement rather than from the buffers.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.3's layers, widths and pitches, and the macro grid
+names the new macro (``pdn_macro_cells``). The four window macros at 4.0 mW
+draw 16 mW, as the eight 256x64 macros at 2.0 mW did, and the same per square
+micron. A macro's current enters at its M4 bars, every 0.768 um across its
+width, is collected by M5 and M6 straps every 5.4 um and M7 every 3.6 um,
+and reaches the M8 straps every 10.8 um. Each lateral run is set by those
+pitches and not by the macro's height, so a macro twice as tall at the same
+density drops the same, and the worst drop stays at the transform store,
+which did not move. Sign-off reads the figures of the section Closure.
