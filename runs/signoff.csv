@@ -83,3 +83,17 @@ ncs_spare,setup_slack_ns,0.051894
 ncs_spare,synth_cells,58338
 ncs_spare,timed_endpoints,44154
 ncs_spare,wire_length_um,437043
+ncs_wide,bench_pass_cycles,19258
+ncs_wide,cell_area_um2,9680.27
+ncs_wide,core_area_um2,25238.2
+ncs_wide,die_area_um2,26650
+ncs_wide,excepted_endpoints,4236
+ncs_wide,exceptions,10
+ncs_wide,hold_slack_ns,0.005077
+ncs_wide,max_delays_ns,0.8
+ncs_wide,period_ns,0.8889
+ncs_wide,power_mw,45.2699
+ncs_wide,setup_slack_ns,0.060408
+ncs_wide,synth_cells,59599
+ncs_wide,timed_endpoints,44449
+ncs_wide,wire_length_um,469506
