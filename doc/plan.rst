@@ -1533,3 +1533,38 @@ and reaches the M8 straps every 10.8 um. Each lateral run is set by those
 pitches and not by the macro's height, so a macro twice as tall at the same
 density drops the same, and the worst drop stays at the transform store,
 which did not move. Sign-off reads the figures of the section Closure.
+
+Spare cells and closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the compact derivative's repair rules (hold repaired
+after global route on the ends that miss, 8 ps of hold margin, setup aimed
+at 30 ps after the tree) and its spare rules (a flop for every clock and
+clock gate whose control registers a cluster reaches, the lone set for
+clusters of three points or fewer). No report asked for another rule: the
+trial routed at +39.4 ps in the flow with paths of cells, and the release
+build at +51.8 ps (run record 2026-12-21-wide-trial). Setup repair takes
+336 um2 of buffers against the compact derivative's 134 um2, about half of
+them in the band east of the row where the window logic stands away from its
+macros; the cause was not traced further.
+
+The reach follows the derivative's own slack at its 877 control registers:
+a fix costs about 27 ps and 2 ps a micron, so 877 keep the 40 ps margin with
+a fix 6 um away, 876 at 10 um, 875 at 12 um and 873 at 15 um. We keep the
+compact derivative's 15 um, which needs fewer clusters (18, with 553 cells
+and 37 flops). The four registers under the line are
+``u_sss.cand_nid1[6]``, ``[7]``, ``[8]`` and ``u_seq.rpt_word[11]`` (79.8 to
+95.4 ps), listed in the reach report. Every control point has a gate of its
+own cluster within 14.0 um. The two flops of the link's main reset
+synchronizer (``u_link.u_rst_main_fifo``) have no spare flop within the
+reach (19.7 and 21.6 um). They are asynchronous-clear flops on no chain, which
+the stage's flop cover leaves out and which no spare scan flop could replace,
+and the reach report still counts them (DR-81).
+
+The recorded sign-off of the release build (run record 2026-12-21-release-1.6)
+read setup +60.4 ps at SS, hold +5.1 ps at FF, 45.27 mW on the workload with
+25.55 mW in the macros, a drop of 0.528% on ``VDD`` at the transform store
+and 0.455% on ``VSS``, and ``clk`` at 239.7 ps mean arrival and 24.0 ps of
+skew at SS. The window macros drop less than half as much as the store, so
+the grid needs no change for them, and the block keeps within the 1% of the
+3% that is its own.

@@ -3,7 +3,8 @@ Gannett-NCS release history
 
 Every release of ``ncs`` is the neighbor-cell searcher at LAGS 4 with the same
 ports. Releases 1.0 to 1.3 are one layout and its ECOs, release 1.4 is a speed
-grade of release 1.3's logic, and release 1.5 a smaller derivative of it. Each
+grade of release 1.3's logic, release 1.5 a smaller derivative of it, and
+release 1.6 a derivative in the same slot with 256x128 window macros. Each
 layout has its own sign-off configuration, and from release 1.1 on each has a
 committed checksum of its final DEF, which every rebuild by make must match.
 
@@ -22,6 +23,8 @@ Release  Tag, commit     Configuration     DEF checksum  Run records
                                                          2026-12-21-release-1.4
 1.5      v1.5, d4eb10d   ``ncs_compact``   fccaf285      2026-12-21-compact-trial,
                                                          2026-12-21-release-1.5
+1.6      (not tagged)    ``ncs_wide``      d118d209      2026-12-21-wide-trial,
+                                                         2026-12-21-release-1.6
 =======  ==============  ================  ============  ======================================
 
 Release 1.0
@@ -247,12 +250,40 @@ Closed in this release are the derivative's limits, outline, pins, macros and
 grid, its layout from synthesis to GDS with spare cells, the cell area by
 class before and after, its review, its whole sign-off and project checks,
 and the plan's VT table of the grade, which now names the grade's release
-build. Open were the timing-model check at SS (since closed, above), the west strip between the
-window sets as the derivative's tightest routing (DR-62), and four
+build. Open were the timing-model check at SS (since closed, above), the
+west strip between the window sets as the derivative's tightest routing (DR-62), and four
 ``u_sss.cand_nid1`` bits that would keep less than 40 ps with a fix by their
 own cluster's AO21.
 
 Release 1.6
 -----------
 
-Release 1.6, the wide-window derivative ``ncs_wide``, is in progress.
+Release 1.6 adds ``ncs_wide``, the wide-window derivative, for a modem whose
+memory list takes the window store as 256x128 instances. Each window set is
+two ``fakeram_256x128`` in place of four ``fakeram_256x64``, in the compact
+derivative's slot, with release 1.3's function and revision 3. The clients
+keep their 64-bit lanes, the capture and the residual write whole words, and
+a capture cut in mid-word is merged into its word by a read and a write in
+the window (plan, section Wide-window derivative). The locked bench passes
+all 12 runs on the derivative's RTL at 19,258 cycles a pass, and unit benches
+compare the window, capture and subtractor with release 1.3's. The four
+window macros stand in one row along the south edge with 7.04 um pin
+channels, and the west edge's ports move up by 21.6 um above the row. Every
+port is buffered, so that the timing model holds at any load and no port
+drives a long wire.
+
+The recorded sign-off on the build of commit c5e28e3 gave SIGNOFF PASS with
+setup +60.4 ps at SS, hold +5.1 ps at FF, 45.27 mW, a drop of 0.528% and the
+compact derivative's die of 26,650 um2 (run records 2026-12-21-wide-trial and
+2026-12-21-release-1.6). Its tape-out checksum is d118d209. The same work
+found the cause of release 1.5's timing-model miss at ``smp_valid``: the
+block reads ``smp_ready`` back from its port net, and the model writer times
+input setup with every output at its max_capacitance. The model check now
+times the block at those loads (run record 2026-12-21-model-check). The
+review of the derivative is DR-69 to DR-82.
+
+The release is not yet made: ``make signoff`` from a clean checkout with all
+five configurations, ``--release`` on ``ncs_wide`` and the tag are still to
+run. Open are the window unit's mutants (25 of 30 against 26), the routing
+over set 1's macro at the row's east end (DR-79) and the spare reach of the
+link's reset synchronizer flops (DR-81).

@@ -8,8 +8,9 @@ them, and (f) marks the flow's own timing where no sign-off timed that layout.
 Each record gives the commit. The release 1.3 row gives the metal ECO's
 layout; its tape-out database signed off at +51.9 ps with the same hold. The
 fast-trial and release 1.4 rows are the 1.25 GHz grade, at 800 ps; the
-compact-trial and release 1.5 rows are the compact derivative, at 888.9 ps
-in a die of 26,650 um2.
+compact-trial and release 1.5 rows are the compact derivative, and the
+wide-trial and release 1.6 rows the wide-window derivative, both at 888.9 ps
+in a die of 26,650 um2. The wide-trial row gives its last run (run 4).
 
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 Record                      Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2, cells/macros)
@@ -35,6 +36,8 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-21-release-1.4      release     +58.3      0        +8.3      0         0      9,661 / 6,320
 2026-12-21-compact-trial    routing     +47.6 (f)  0        +8.3 (f)  0         0      9,455 / 6,320
 2026-12-21-release-1.5      release     +57.3      0        +5.9      0         0      9,430 / 6,320
+2026-12-21-wide-trial       routing     +51.8 (f)  0        +8.1 (f)  0         0      9,680 / 6,320
+2026-12-21-release-1.6      sign-off    +60.4      0        +5.1      0         0      9,680 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:
