@@ -112,8 +112,11 @@ A clean clone of commit c5e28e3 rebuilt release 1.1 (6c772ec5), release 1.2
 (c24086ae), the grade (2eeb4474) and the compact derivative (fccaf285) byte
 for byte, each chain alone at 8 threads, with the shared flow changes of this
 release in place (macro script, macro grid cells, port buffers off by
-default, macro Liberty list). CI ran on a clean clone of commit 6facba1 with
-an empty HOME, beside the sign-off run (result below).
+default, macro Liberty list). ``.ci/run`` passed on a clean clone of commit 6facba1
+with an empty HOME in 53 minutes, beside the recorded sign-off run and the
+``--release`` run. The derivative's bench build takes about 12 minutes of
+that (one large file of the simulator's output compiles alone), so CI alone
+should take about 30 minutes, above the 25 that the release asked for.
 
 Not run
 -------
