@@ -565,8 +565,9 @@ What stays the same for the top:
   signals, M8 and M9 for supply) and the ``VDD`` and ``VSS`` pins on the M9
   straps, 17 and 18 of them at the compact derivative's places.
 * Each port keeps release 1.3's edge, layer and order along its edge, which
-  the pin order check of ``make wide-views`` confirms against release 1.3's
-  pin file. The link ports on the north edge and the test ports on the south
+  sign-off's frozen table proves against release 1.3's final layout (run
+  record 2026-12-21-release-1.6) and the pin order check of ``make
+  wide-views`` confirms against release 1.3's pin file. The link ports on the north edge and the test ports on the south
   edge keep the compact derivative's places.
 * The constraints are release 1.3's. ``clk`` runs at 888.9 ps and ``fab_clk``
   at 500 MHz, the port budgets (the stream's 330 ps, the link's 0.9 ns) are
