@@ -282,8 +282,8 @@ input setup with every output at its max_capacitance. The model check now
 times the block at those loads (run record 2026-12-21-model-check). The
 review of the derivative is DR-69 to DR-82.
 
+``signoff run signoff/ncs_wide.toml --release`` passed on the same build.
 The release is not yet made: ``make signoff`` from a clean checkout with all
-five configurations, ``--release`` on ``ncs_wide`` and the tag are still to
-run. Open are the window unit's mutants (25 of 30 against 26), the routing
+five configurations and the tag are still to come. Open are the window unit's mutants (25 of 30 against 26), the routing
 over set 1's macro at the row's east end (DR-79) and the spare reach of the
 link's reset synchronizer flops (DR-81).

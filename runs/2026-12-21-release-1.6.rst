@@ -121,6 +121,14 @@ should take about 30 minutes, above the 25 that the release asked for.
 Not run
 -------
 
+``signoff run signoff/ncs_wide.toml --release`` on the same build passed
+with 30 checks, the record among them (every figure within 2% of the
+recorded run):
+
+::
+
+    SIGNOFF PASS ncs_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 ``make signoff`` from a clean checkout with all five configurations was not
-run, nor ``signoff run signoff/ncs_wide.toml --release``, and the release is
-not tagged. The five sign-offs take about five hours in a row.
+run, and the release is not tagged. The five sign-offs take about five hours
+in a row.

@@ -60,8 +60,8 @@ Release 1.6, the wide-window derivative `ncs_wide`, is signed off but not
 yet released. Its recorded sign-off (build of c5e28e3) gave SIGNOFF PASS, its
 project checks and views pass, and its tape-out checksum d118d209 is
 committed. On a clean clone of c5e28e3 releases 1.1 to 1.5 rebuilt byte for
-byte. Not yet run: `make signoff` from a clean checkout with all five
-configurations, `--release` on ncs_wide, and the tag. `signoff/pending` is
+byte, and `--release` on ncs_wide passed. Not yet run: `make signoff` from a
+clean checkout with all five configurations, and the tag. `signoff/pending` is
 empty.
 
 Open:
