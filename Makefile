@@ -19,13 +19,15 @@ include $(wildcard tools/*.mk)
 include flow/flow.mk
 include eco/eco.mk
 include eco/release13.mk
+include eco/reset.mk
+include std/std.mk
 include fast/fast.mk
 include compact/compact.mk
 include wide/wide.mk
 
 .PHONY: ci synth equiv early
 
-ci: model-check unit function eco-unit metal1-function bench-allones wide-bench wide-unit wide-place wide-place-equiv wide-early
+ci: model-check unit function eco-unit std-function reset-race bench-allones wide-bench wide-unit wide-place wide-place-equiv wide-early
 
 # Model tests, and the generated tables and cases against their generators
 .PHONY: model-check function
@@ -78,23 +80,22 @@ equiv-now:
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff/early -j $(TOOL_THREADS)
 
-# Whole sign-off of release 1.6: release 1.1's layout and release 1.2's ECO
-# on it rebuilt from the committed files, then release 1.3's tape-out database
-# with its spare cells and the metal ECO on it, the 1.25 GHz grade's, the
-# compact derivative's and the wide-window derivative's tape-out databases,
-# each with the project's own checks and every check of signoff. The four
+# Whole sign-off of release 1.7: the four delivered layouts, each built from
+# synthesis on with the thrice-patched RTL (the 1.125 GHz block, the 1.25 GHz
+# grade, the compact and the wide-window derivatives), each with the project's
+# own checks and every check of signoff. Release 1.3's layouts are built too,
+# as the reference of the frozen tables, and are not signed off here. The
 # chains of layouts are built side by side, each at the flow's pinned thread
 # count. Each sign-off is run even when an earlier one fails, and the target
 # fails if any did. Releases 1.1 and 1.2 are signed off by signoff-1.2, as at
 # their tags.
 .PHONY: signoff signoff-1.2 signoff-layouts
-signoff-layouts: metal1-sources
-	@$(MAKE) --no-print-directory -j4 metal1-final fast-final compact-final wide-final
+signoff-layouts: reset-sources
+	@$(MAKE) --no-print-directory -j4 metal1-final std-final fast-final compact-final wide-final
 
 signoff: signoff-layouts
 	@failed=""; \
-	$(MAKE) --no-print-directory spare-signoff || failed="$$failed spare-signoff"; \
-	$(MAKE) --no-print-directory metal1-signoff || failed="$$failed metal1-signoff"; \
+	$(MAKE) --no-print-directory std-signoff || failed="$$failed std-signoff"; \
 	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
 	$(MAKE) --no-print-directory compact-signoff || failed="$$failed compact-signoff"; \
 	$(MAKE) --no-print-directory wide-signoff || failed="$$failed wide-signoff"; \

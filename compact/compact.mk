@@ -1,7 +1,7 @@
 # Release 1.5: the compact derivative of release 1.3 (configuration
 # ncs_compact), release 1.3's logic and clock implemented from synthesis in an
-# outline of 80% of its area. Included from the Makefile after
-# eco/release13.mk, whose twice-patched RTL it implements.
+# outline of 80% of its area. Included from the Makefile after eco/reset.mk,
+# whose thrice-patched RTL (release 1.7) it implements.
 
 COMPACT := compact
 COMPACT_DIR := build/$(COMPACT)
@@ -9,7 +9,7 @@ COMPACT_DIR := build/$(COMPACT)
 # One make with every input of the derivative: its RTL, settings and pin
 # file, and its build folder. The constraints are release 1.3's. The released
 # layouts never see these.
-COMPACT_VARS = RTL_LIST=$(M1_RTL_LIST) SYNTH_DIR=$(COMPACT_DIR)/synth \
+COMPACT_VARS = RTL_LIST=$(RS_RTL_LIST) SYNTH_DIR=$(COMPACT_DIR)/synth \
   FLOW_NETLIST=$(COMPACT_DIR)/synth/$(TOP).v FLOW_GRADE=compact/settings.tcl FLOW_EXTRA="compact/pins.csv" \
   FLOW_CHECK_OPTIONS="$(COMPACT_CHECK)" OUTLINE_CHECK_OPTIONS="$(COMPACT_OUTLINE)" \
   VT_SHARE_OPTIONS="--unit-limit 30" $(COMPACT_EXTRA_VARS)
@@ -40,25 +40,25 @@ compact-pins: views
 # Synthesis and layout up to the routed, finished database without spares
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route-global compact-route compact-base
 
-compact-synth: metal1-sources
+compact-synth: reset-sources
 	@$(COMPACT_MAKE) synth
 
-compact-floorplan: metal1-sources
+compact-floorplan: reset-sources
 	@$(COMPACT_MAKE) floorplan
 
-compact-place: metal1-sources
+compact-place: reset-sources
 	@$(COMPACT_MAKE) place
 
-compact-cts: metal1-sources
+compact-cts: reset-sources
 	@$(COMPACT_MAKE) cts
 
-compact-route-global: metal1-sources
+compact-route-global: reset-sources
 	@$(COMPACT_MAKE) route-global
 
-compact-route: metal1-sources
+compact-route: reset-sources
 	@$(COMPACT_MAKE) route
 
-compact-base: metal1-sources
+compact-base: reset-sources
 	@$(COMPACT_MAKE) final
 
 # Spare cells in the derivative's own database, the tape-out database
@@ -114,7 +114,7 @@ compact-signoff: compact-final metal1-final
 	signoff run signoff/$(TOP)_compact.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make compact-signoff: failed:$$failed"; exit 1; fi
 
-compact-function: metal1-sources
+compact-function: reset-sources
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench,coverage,mutants --out build/signoff/compact-function
 
 # What-if: a spare flop joined to a scan chain by the plan's recipe, routed

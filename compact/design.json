@@ -1,27 +1,27 @@
 {
   "top": "ncs",
   "files": [
-    "build/metal1/rtl/ncs_pkg.sv",
-    "build/metal1/rtl/ncs_tables.sv",
-    "build/metal1/rtl/ncs_sram_256x64.sv",
-    "build/metal1/rtl/ncs_sram_256x32.sv",
-    "build/metal1/rtl/ncs_clock_gate.sv",
-    "build/metal1/rtl/ncs_sync2.sv",
-    "build/metal1/rtl/ncs_reset_sync.sv",
-    "build/metal1/rtl/ncs_async_fifo.sv",
-    "build/metal1/rtl/ncs_capture.sv",
-    "build/metal1/rtl/ncs_window_macro.sv",
-    "build/metal1/rtl/ncs_window.sv",
-    "build/metal1/rtl/ncs_aligner.sv",
-    "build/metal1/rtl/ncs_corr_lane.sv",
-    "build/metal1/rtl/ncs_corr.sv",
-    "build/metal1/rtl/ncs_peak.sv",
-    "build/metal1/rtl/ncs_xform.sv",
-    "build/metal1/rtl/ncs_sss.sv",
-    "build/metal1/rtl/ncs_subtract.sv",
-    "build/metal1/rtl/ncs_seq.sv",
-    "build/metal1/rtl/ncs_link.sv",
-    "build/metal1/rtl/ncs.sv"
+    "build/reset/rtl/ncs_pkg.sv",
+    "build/reset/rtl/ncs_tables.sv",
+    "build/reset/rtl/ncs_sram_256x64.sv",
+    "build/reset/rtl/ncs_sram_256x32.sv",
+    "build/reset/rtl/ncs_clock_gate.sv",
+    "build/reset/rtl/ncs_sync2.sv",
+    "build/reset/rtl/ncs_reset_sync.sv",
+    "build/reset/rtl/ncs_async_fifo.sv",
+    "build/reset/rtl/ncs_capture.sv",
+    "build/reset/rtl/ncs_window_macro.sv",
+    "build/reset/rtl/ncs_window.sv",
+    "build/reset/rtl/ncs_aligner.sv",
+    "build/reset/rtl/ncs_corr_lane.sv",
+    "build/reset/rtl/ncs_corr.sv",
+    "build/reset/rtl/ncs_peak.sv",
+    "build/reset/rtl/ncs_xform.sv",
+    "build/reset/rtl/ncs_sss.sv",
+    "build/reset/rtl/ncs_subtract.sv",
+    "build/reset/rtl/ncs_seq.sv",
+    "build/reset/rtl/ncs_link.sv",
+    "build/reset/rtl/ncs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "ncs_tb",
     "files": [
-      "build/metal1/tb/ncs_tb.sv"
+      "build/reset/tb/ncs_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -32,6 +32,9 @@ set cts_setup_margin 30
 set route_setup_margin 30
 
 # Spare cells
+# Reserve sets beside the sequencer's state and the report framer's valid
+# register
+set spare_reserve_anchors {u_seq.state[0] u_link.rpt_full}
 # The reach follows the derivative's own slack at its control registers (plan,
 # section "Compact derivative", Spare cells). Clusters that reach three points
 # or fewer take the lone set, every set has an OAI21, and each cluster carries

@@ -1,6 +1,6 @@
 # Release 1.4: the 1.25 GHz speed grade of the block (configuration ncs_fast).
-# Included from the Makefile after eco/release13.mk, whose twice-patched RTL
-# (release 1.3's logic) the grade implements from synthesis on.
+# Included from the Makefile after eco/reset.mk, whose thrice-patched RTL
+# (release 1.7) the grade implements from synthesis on.
 
 FAST := fast
 FAST_DIR := build/$(FAST)
@@ -9,7 +9,7 @@ FAST_DIR := build/$(FAST)
 # One make with every input of the grade: its RTL, its constraints and
 # settings, and its build folder. The released layouts never see these.
 FAST_EXTRA := fast/constraints fast/pins.csv
-FAST_VARS = RTL_LIST=$(M1_RTL_LIST) SYNTH_DIR=$(FAST_DIR)/synth \
+FAST_VARS = RTL_LIST=$(RS_RTL_LIST) SYNTH_DIR=$(FAST_DIR)/synth \
   SYNTH_SDC=fast/constraints/flow.sdc SYNTH_EXTRA=fast/constraints \
   FLOW_NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_SDC=fast/constraints/flow.sdc \
   FLOW_REPORT_SDC=fast/constraints/func.sdc FLOW_GRADE=fast/settings.tcl FLOW_EXTRA="$(FAST_EXTRA)" \
@@ -28,22 +28,22 @@ fast-pins: views
 # Synthesis and layout up to the routed, finished database without spares
 .PHONY: fast-synth fast-place fast-cts fast-route-global fast-route fast-base
 
-fast-synth: metal1-sources
+fast-synth: reset-sources
 	@$(FAST_MAKE) synth
 
-fast-place: metal1-sources
+fast-place: reset-sources
 	@$(FAST_MAKE) place
 
-fast-cts: metal1-sources
+fast-cts: reset-sources
 	@$(FAST_MAKE) cts
 
-fast-route-global: metal1-sources
+fast-route-global: reset-sources
 	@$(FAST_MAKE) route-global
 
-fast-route: metal1-sources
+fast-route: reset-sources
 	@$(FAST_MAKE) route
 
-fast-base: metal1-sources
+fast-base: reset-sources
 	@$(FAST_MAKE) final
 
 # Spare cells in the grade's own database, the tape-out database
@@ -99,7 +99,7 @@ fast-signoff: fast-final metal1-final
 	signoff run signoff/$(TOP)_fast.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make fast-signoff: failed:$$failed"; exit 1; fi
 
-fast-function: metal1-sources
+fast-function: reset-sources
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/fast-function
 
 # Hand-off views of the grade, from the tape-out database. The abstract and

@@ -5,6 +5,9 @@
 set pin_file fast/pins.csv
 
 # Spare cells
+# Reserve sets beside the sequencer's state and the report framer's valid
+# register
+set spare_reserve_anchors {u_seq.state[0] u_link.rpt_full}
 # The reach follows the grade's own slack at its control registers: a fix
 # 12 um from its register costs about 51 ps at SS, which all but a few of them
 # can take above the setup margin. Clusters that reach three points or fewer

@@ -69,7 +69,10 @@ set reserve_flops 3
 spare_default spare_flop_per_gate 0
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set tie_low_cell TIELOx1_ASAP7_75t_L
-set reserve_anchors {u_seq.state[0] u_link.rpt_valid}
+# Reserve sets stand beside the sequencer's state and the report framer's
+# valid register, which is u_link.rpt_full from release 1.7 on.
+spare_default spare_reserve_anchors {u_seq.state[0] u_link.rpt_valid}
+set reserve_anchors $spare_reserve_anchors
 set control_units {u_seq u_capture u_link main_stretch}
 set decision_units {u_peak u_sss}
 set decision_width 16

@@ -51,7 +51,7 @@
   "bench": {
     "top": "ncs_tb",
     "files": [
-      "build/metal1/tb/ncs_tb.sv"
+      "build/reset/tb/ncs_tb.sv"
     ],
     "inc": [],
     "data": [

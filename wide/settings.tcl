@@ -65,6 +65,9 @@ set spare_base {
   INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO21x1 3 AO22x1 1 OA21x2 1 AOI21x1 1
   OAI21x1 1 XOR2x1 1 XNOR2x1 1
 }
+# Reserve sets beside the sequencer's state and the report framer's valid
+# register
+set spare_reserve_anchors {u_seq.state[0] u_link.rpt_full}
 set spare_reserve {
   INVx1 11 BUFx2 1 NAND2x1 1 NOR2x1 2 AND2x2 8 OR2x2 1 AND3x1 2 OR3x1 2 AND4x1 7 AO21x1 2
   AO32x1 3 OA21x2 1 OAI21x1 1 AO22x1 1 XOR2x1 1 XNOR2x1 1
