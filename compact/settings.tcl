@@ -50,3 +50,9 @@ set spare_reserve {
   INVx1 11 BUFx2 1 NAND2x1 1 NOR2x1 2 AND2x2 8 OR2x2 1 AND3x1 2 OR3x1 2 AND4x1 7 AO21x1 2
   AO32x1 3 OA21x2 1 OAI21x1 1 AO22x1 1 XOR2x1 1 XNOR2x1 1
 }
+
+# Ports
+# smp_ready, cmd_ready and rpt_valid are gates with the resets from release
+# 1.7 on, and sign-off wants a buffer between logic and a port, so every
+# output gets a buffer of its own.
+set buffer_outputs 1

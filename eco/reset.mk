@@ -28,10 +28,9 @@ reset-sources: metal1-sources
 	  echo "reset-sources: $(RS_RTL) and $(RS_TB) patched"; \
 	fi
 
-# The thrice-patched bench on the thrice-patched RTL: release 1.3's runs and
-# the reset runs that the bench patch adds
-RS_NEW_TESTS ?=
-RS_BENCH_TESTS ?= $(ECO_BENCH_TESTS) $(RS_NEW_TESTS)
+# The thrice-patched bench on the thrice-patched RTL: release 1.3's runs, of
+# which the bench patch extends the two reset runs
+RS_BENCH_TESTS ?= $(ECO_BENCH_TESTS)
 RS_BENCH_MAKE = $(MAKE) --no-print-directory BENCH_RTL="$(RS_RTL_FILES)" \
   BENCH_FILES="$(RS_RTL_FILES) $(wildcard rtl/models/*.sv) $(BENCH_CELLS) $(RS_TB)/ncs_tb.sv" \
   BENCH_DIR=$(RS_DIR)/bench
@@ -40,4 +39,4 @@ RS_BENCH_MAKE = $(MAKE) --no-print-directory BENCH_RTL="$(RS_RTL_FILES)" \
 reset-bench: reset-sources $(BENCH_CELLS)
 	@$(RS_BENCH_MAKE) bench BENCH_TESTS="$(RS_BENCH_TESTS)"
 
--include eco/reset/tests.mk
+include eco/reset/tests.mk

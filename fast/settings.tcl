@@ -29,3 +29,9 @@ set spare_reserve {
 # on the first routed build), so the ECO repairs slew and capacitance with
 # 10% to spare.
 set eco_slew_margin 10
+
+# Ports
+# smp_ready, cmd_ready and rpt_valid are gates with the resets from release
+# 1.7 on, and sign-off wants a buffer between logic and a port, so every
+# output gets a buffer of its own.
+set buffer_outputs 1

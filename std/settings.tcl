@@ -5,6 +5,18 @@
 # Pins at release 1.3's places, as the 1.25 GHz grade has them
 set pin_file fast/pins.csv
 
+# Repair
+# The first build overflowed one M5 edge by a track after repair at global
+# route, in the window's read multiplexers west of set 1, where the repair had
+# put 618 hold buffers. Hold is repaired as in the compact derivative (plan,
+# section "Compact derivative", Cell area recovery): not after the tree, on
+# the ends that miss the margin alone after global route, and finished by the
+# routed ECO, each aiming at 8 ps.
+set cts_hold_margin none
+set hold_missed_only 1
+set route_hold_margin 8
+set eco_hold_margin 8
+
 # Spare cells
 # Reserve sets beside the sequencer's state and the report framer's valid
 # register
@@ -31,3 +43,9 @@ set spare_reserve {
 # reset port's net beyond its buffer gets a buffer of its own.
 set eco_slew_margin 10
 set eco_port_buffers 1
+
+# Ports
+# smp_ready, cmd_ready and rpt_valid are gates with the resets from release
+# 1.7 on, and sign-off wants a buffer between logic and a port, so every
+# output gets a buffer of its own.
+set buffer_outputs 1

@@ -25,6 +25,13 @@ set window_channel 7.0
 # places but on the west edge, which moves above the window row
 set pin_file wide/pins.csv
 
+# Placement
+# With release 1.7's link the global route overflowed two gcell edges by a
+# track each, in the window's read multiplexers between the two sets, 1.4% of
+# the die above what detailed routing can fill. A lower target density spreads
+# those cells.
+set place_density 0.60
+
 # Power grid
 set pdn_macro_cells {fakeram_256x128 fakeram7_256x32}
 
