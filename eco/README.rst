@@ -91,3 +91,42 @@ When a stage's checksum does not match, the stage stops before it changes
 anything. A release 1.2 DEF rebuilt with a different checksum means that the
 flow or a tool changed the released layout, and that must be explained before
 a spare is placed.
+
+Release 1.7
+-----------
+
+Release 1.7 changes how the block meets its resets: the ready and valid ports
+fall as their reset asserts, the report FIFO stops at once, and the other
+domain's reset reaches state registers only through one flip-flop (the plan's
+section on clocks, resets and test). The change is a third set of patches on
+release 1.3's twice-patched files, in ``build/reset``. Every delivered layout is
+built from synthesis on with these sources: the 1.125 GHz block
+(``std/``, ``signoff/ncs_std.toml``), the 1.25 GHz grade, and the compact and
+wide-window derivatives. The ECO stages of releases 1.2 and 1.3 are not part of
+those layouts. make still builds them, to their committed checksums, only
+because release 1.3's final DEF and views are the reference of the frozen
+tables and of the pin comparisons; their sign-offs run at tag v1.5 (commit
+d4eb10d).
+
+==========================  ================================================================
+File                        Contents
+==========================  ================================================================
+``reset/rtl.patch``         ``ncs_link``, ``ncs_capture`` and the revision (7) in ``ncs_pkg``
+``reset/wide.patch``        the same change in the wide derivative's capture
+``reset/tb.patch``          the bench's port check at every edge, and the resets that meet
+                            a transfer, run after the main and fabric reset runs
+``reset/tests.mk``          ``reset-ports`` and ``reset-race`` (``RESET_TEST_RTL`` picks the
+                            RTL)
+``reset/race/``             the reset-race bench, its generic netlist script and the
+                            script that delays one register's input
+``reset.mk``                make rules of the sources and the bench
+==========================  ================================================================
+
+==========================  ================================================================
+Target                      Does
+==========================  ================================================================
+``reset-sources``           thrice-patched copies in ``build/reset/rtl`` and ``build/reset/tb``
+``reset-bench``             the thrice-patched bench on the thrice-patched RTL, all runs
+``reset-ports``             the two reset runs on ``RESET_TEST_RTL``
+``reset-race``              the four reset races on ``RESET_TEST_RTL``
+==========================  ================================================================
