@@ -27,10 +27,12 @@ set pin_file wide/pins.csv
 
 # Placement
 # With release 1.7's link the global route overflowed two gcell edges by a
-# track each, in the window's read multiplexers between the two sets, 1.4% of
-# the die above what detailed routing can fill. A lower target density spreads
-# those cells.
-set place_density 0.60
+# track each, above set 1's channel and at the corner of u_set1_m1, where the
+# window's read multiplexers and the hold buffers of the repair meet the
+# channel's pins. At a target density of 0.60 two edges still overflowed after
+# repair, at 0.61 none (run record 2026-12-22-reset-handling). The margin is
+# small, as the review's DR-79 says of this spot.
+set place_density 0.61
 
 # Power grid
 set pdn_macro_cells {fakeram_256x128 fakeram7_256x32}
