@@ -1215,3 +1215,65 @@ record of the release give the release build's.
      - low
      - None needed.
      - sign-off's slack check; the flow's routed timing report
+   * - DR-83
+     - A main reset shorter than a ``fab_clk`` period, between two edges, lost
+       the command offered at the next edge: ``cmd_ready`` was a register that
+       followed the FIFO reset only at an edge, so the word was taken while
+       the command FIFO's write gate was already closed. A CONFIG taken so was
+       reported as a cut packet.
+     - high
+     - ``cmd_ready`` is its register ANDed with the fabric side's FIFO reset,
+       which the synchronizer clears at once, so the word is held until ready
+       rises and is then executed (release 1.7).
+     - ``test=main_reset`` (single-cycle main resets 20, 500 and 980 ps after
+       the edge that offers a STATUS, CONFIG, ABORT or START header); ``make
+       reset-ports``
+   * - DR-84
+     - Each reset let one transfer through as it asserted: ``smp_ready``,
+       ``cmd_ready`` and ``rpt_valid`` had synchronous resets only, while the
+       logic behind them was cleared at once.
+     - medium
+     - Each is gated with its domain's reset (``cmd_ready`` with the FIFO
+       reset), and the paths are bounded at 800 ps port to port.
+     - the bench's port check at every edge 800 ps after a reset asserted, in
+       every run; ``test=fab_reset`` (resets 1.9 ns before an edge on each
+       port)
+   * - DR-85
+     - A main reset that cut a report packet still sent the word that the link
+       had fetched from the report FIFO, or the next packet's header with a
+       zero body.
+     - medium
+     - The report framer sends no FIFO word while the fabric side's FIFO
+       synchronizer is cleared.
+     - ``test=main_reset`` (cuts 20 to 980 ps after words 2046 and 2048 are
+       offered, one of them 1,116 ps before the next edge)
+   * - DR-86
+     - A main reset alone could end with no link STATUS: the raw FIFO reset
+       was taken as data by ``main_up`` and ``status_pending`` through
+       different paths, and by the cut and pad flags.
+     - high
+     - The fabric side samples a main reset in one flop, ``main_seen_n``,
+       which alone feeds those registers.
+     - ``make reset-race`` (``main_status``: ``status_pending``'s input 20 ps
+       late, reset 5 to 60 ps before the edge)
+   * - DR-87
+     - A fabric reset alone during a read-back could leave the sequencer hung
+       in a state that waits for a unit that was never started:
+       ``fab_in_reset`` rose asynchronously and every state bit took it as
+       data.
+     - high
+     - The sequencer reads a fabric reset from the last flop of the main
+       side's FIFO hold.
+     - ``make reset-race`` (``fab_readback``: bit 2 of ``u_seq.state`` 20 ps
+       late)
+   * - DR-88
+     - The first form of the fix gated the handshakes and the report FIFO
+       straight into the framers, so a main reset that met a ``fab_clk`` edge
+       could tear ``cmd_left`` or ``rpt_left`` between two values and leave a
+       link out of frame until a fabric reset.
+     - high
+     - Each framer lets one flop take the gated decision (``cmd_took``,
+       ``rpt_full``) and counts a cycle later from it.
+     - ``make reset-race`` (``main_report`` and ``main_command``:
+       ``rpt_left[0]`` and ``cmd_left[0]`` 20 ps late), which fail on that
+       first form

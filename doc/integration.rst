@@ -176,6 +176,13 @@ cleared by ``fab_rst_n`` alone. Each reset asserts asynchronously and is
 released inside the block through synchronizers in both clock domains. A
 single cycle low of its clock is enough to reset a domain.
 
+From release 1.7, ``smp_ready``, ``cmd_ready`` and ``rpt_valid`` fall as their
+reset asserts, through the synchronizers' clear and one gate, without waiting
+for a clock edge. The block bounds these paths at 800 ps from port to port,
+and the timing models carry them as arcs from ``rst_n`` and ``fab_rst_n`` to
+the three outputs. A top that asserts a reset less than 800 ps before a clock
+edge must expect a transfer at that edge to go either way.
+
 ``test_mode`` and ``scan_en`` must be held low in operation. In shift both are
 high and both clocks run at 10 ns. ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets straight from the ports. The

@@ -35,8 +35,10 @@ Port                      Dir   Bits   Clock       Edge   Use
 ``clk`` and ``fab_clk`` are asynchronous to each other. Every handshake is a
 plain valid/ready transfer: a word moves on a rising edge of its clock at which
 both valid and ready are high. A sender that raises valid keeps the word stable
-until it is taken. Our outputs ``smp_ready``, ``cmd_ready``, ``rpt_valid`` and
-``rpt_data`` come straight from registers.
+until it is taken. ``rpt_data`` comes straight from registers. ``smp_ready``,
+``cmd_ready`` and ``rpt_valid`` each come from a register through one AND gate
+with a reset of the block, so that each falls as soon as that reset asserts
+(section Resets).
 
 Packets
 -------
@@ -59,7 +61,7 @@ Command packets
 Type     Name    Length  Body
 =======  ======  ======  ===================================================
 0x01     CONFIG  2       word 0 bits [1:0]: pass count minus one;
-                         word 1: detection threshold
+                         word 1: detection threshold, unsigned
 0x02     START   0       none
 0x03     READ    1       word 0 bit [0]: the set to return
 0x04     STATUS  0       none
@@ -186,17 +188,23 @@ Windows and passes
 This section describes a window that no ABORT cuts (release 1.2's ABORT is in
 section Abort).
 
-START arms the capture. ``smp_ready`` rises within four cycles and stays high
-until the 2,048th sample has been taken, and is low in the cycle after it. The
-samples are stored in set 0 in the order taken. A sample offered while
-``smp_ready`` is low is not taken.
+START arms the capture. When the searcher is idle and the START header goes
+straight to the head of an empty command FIFO, ``smp_ready`` rises no later
+than ten cycles of ``clk`` after the rising edge of ``fab_clk`` at which that
+header is taken. (The crossing and the sequencer take seven or eight edges of
+``clk``, and two more cover the skew and the crossing's timing bound, as for
+ABORT.) It stays high until the 2,048th sample has been taken, and is low in
+the cycle after it. The samples are stored in set 0 in the order taken. A
+sample offered while ``smp_ready`` is low is not taken.
 
 Pass p (counted from 0) searches set p mod 2, and when it finds a cell it writes
 the residual into the other set. The pass then sends its RESULT packet. A pass
 whose primary metric, shifted right by 18 bits, is below the threshold finds no
 cell: its RESULT has the found bit clear, nothing is written, and the window
 ends. Otherwise the window ends after the configured number of passes. With a
-threshold of zero every pass finds a cell.
+threshold of zero every pass finds a cell. The comparison is unsigned, and the
+shifted metric stays below 2^30, so a threshold of 2^30 or more, for example
+one with bit 31 set, finds no cell.
 
 The residual set is fully written by a pass that finds a cell. Every sample is
 copied from the searched set, and the samples of the two sync spans are replaced
@@ -204,6 +212,16 @@ by the saturated difference between the window and the regenerated symbols. The
 other set is not changed by the pass. After a window of P passes that all find a
 cell, set P mod 2 holds the last residual. The content of a set that no window
 has written since the last main-domain reset is undefined.
+
+A pass estimates the channel from the primary symbol, which all cells of a
+sector send alike, so a second cell of the found cell's sector that is close to
+it in timing is cancelled along with it. For clean cells 3 to 20 dB apart in
+power, the next pass misses the second cell when the two timings are at most
+28 samples apart, except in some windows where the found cell's timing is above
+475, and finds it when they are 45 or more apart. A pass that misses it
+reports what the cancellation left instead, a cell that does not exist, with
+the found bit set if its metric reaches the threshold. The plan, section
+Signal processing, gives the figures.
 
 A pass takes at most 22,000 cycles of ``clk`` from its start to its RESULT while
 the report link is not held back. The first pass starts when the last sample is
@@ -234,7 +252,10 @@ FIFO. An ABORT there acts as follows; commands behind it wait as usual.
   when that header goes straight to the head of an empty command FIFO. (The
   crossing takes five or six edges of ``clk``, and two more cover the skew
   between the two clock trees and the crossing's timing bound.) No pass runs,
-  no RESULT is sent, and the ACK has bit [0] set.
+  no RESULT is sent, and the ACK has bit [0] set. An ABORT sent right behind
+  an idle START can reach the head before ``smp_ready`` has risen. It cuts
+  the capture all the same, and ``smp_ready`` then may not rise at all, or
+  may be high for a single cycle.
 * During a pass (its search, its threshold test, its cancellation, or while
   its RESULT waits for room in the report FIFO or is being written): the pass
   goes on and sends its RESULT, and no further pass starts. If the window
@@ -325,16 +346,18 @@ From release 1.3 the sequencer's STATUS body carries the block's revision in
 bits [9:6]. Every STATUS packet with tag 0 carries it, including one with the
 bad-command flag, and no reset changes it.
 
-=================================  ========
-Release                            Revision
-=================================  ========
-1.0 to 1.2                         0
-1.3                                3
-1.4, the 1.25 GHz grade            3
-=================================  ========
+=====================================================  ========
+Release                                                Revision
+=====================================================  ========
+1.0 to 1.2                                             0
+1.3, 1.4 (1.25 GHz grade), 1.5 and 1.6 (derivatives)   3
+1.7, in every configuration                            7
+=====================================================  ========
 
 In release 1.3 each bit of the field is tied in the metal layers, so a later
-metal revision can send a new value without new base layers. The 1.25 GHz
+metal revision can send a new value without new base layers. Release 1.7
+changes how the block meets its resets and is laid out anew in every
+configuration, with the field in the base logic. The 1.25 GHz
 grade was synthesized from release 1.3's RTL, so there the field is part of
 the base logic, and a later revision of the grade is a metal change that puts
 spare gates in front of each bit that changes.
@@ -379,6 +402,13 @@ domain's reset. At power-up both resets must be asserted, because the link's
 registers are cleared by ``fab_rst_n`` alone, so ``rpt_valid`` and ``rpt_data``
 are undefined until ``fab_rst_n`` has been low.
 
+A reset reaches every flip-flop that it acts on within 800 ps of the fall at its
+port, so a reset that falls 800 ps or more before a rising edge of a clock acts
+at that edge, and one that falls closer acts at that edge or at the next.
+``smp_ready``, ``cmd_ready`` and ``rpt_valid`` do not wait for an edge. Each
+falls within the same 800 ps, so no word moves on a port while the logic
+behind it is in reset.
+
 ========================  =====================================================
 While                     Behaviour
 ========================  =====================================================
@@ -389,10 +419,12 @@ While                     Behaviour
                           executed are lost.
 ``fab_rst_n`` low         ``cmd_ready`` and ``rpt_valid`` low. The link's packet
                           counters are cleared. A window in progress goes on,
-                          but every report packet that the sequencer makes
-                          while the fabric is in reset is discarded, together
-                          with the rest of one that it was sending. A read-back
-                          in progress ends. Both crossing FIFOs are emptied.
+                          but every report packet that the sequencer begins
+                          before it has seen the reset end is discarded,
+                          together with the rest of one that it was sending.
+                          It sees the end at most six cycles of ``fab_clk``
+                          after ``fab_rst_n`` rises. A read-back in progress
+                          ends. Both crossing FIFOs are emptied.
 ========================  =====================================================
 
 A main-domain reset alone does not reset the link's packet counters, which only
@@ -404,11 +436,23 @@ A main-domain reset alone does not reset the link's packet counters, which only
 * If the reset cuts a report packet, the link pads it to its declared length with
   zero words, which it sends while the main domain is still in reset if
   ``rpt_ready`` allows. A word that is offered when the reset comes stays on
-  the port, unchanged, until it is taken. A packet whose header is offered has
+  the port, unchanged, until it is taken. The link takes no further word from
+  the report FIFO once the reset has asserted, so every word after that one is
+  a zero, and a packet still in the FIFO is lost. A packet whose header is offered has
   begun, so it is padded even if the header was not yet taken.
 * When the main domain has left reset and the report link is at a packet
   boundary, the link sends one STATUS packet with tag 1, bit [1] set, and bits
-  [2] and [3] saying whether a packet was padded or cut.
+  [2] and [3] saying whether a packet was padded or cut. A second main reset
+  that begins before the header of that packet is offered is reported by the
+  same packet, whose bits [2] and [3] then say whether either reset padded or
+  cut a packet. A main reset that begins later gets a STATUS packet of its
+  own.
+
+The link reports a main reset only when it begins while the fabric domain
+runs. A fabric reset during a main reset, or after it but before its STATUS
+packet has gone out, clears that STATUS, and a main reset that begins during a
+fabric reset is not reported. After overlapping resets of both domains no link
+STATUS follows, and firmware takes both domains as reset.
 
 A fabric reset alone drops the rest of the packet that the sequencer was sending,
 and the sequencer's next packet starts with its header. A command packet that the

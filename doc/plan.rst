@@ -168,6 +168,48 @@ secondary span covers m from T + 530 to T + 803, with
 ``r(m) = rs((m - T - 548) mod 256)``. A prefix that would start before sample 0
 is dropped. The residual is ``y(m) = sat(x(m) - r(m))`` on each rail, for all m.
 
+Two cells of one sector
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate H is taken from the primary symbol, which all cells of a sector
+send alike. A second cell of the found cell's sector at a nearby timing
+therefore enters H with its own channel. The regenerated primary then cancels
+both cells' primaries, and the regenerated secondary also subtracts the found
+cell's sequence on the second cell's channel, which leaves a ghost in the
+residual. The next pass finds what remains instead of the second cell and
+reports a cell that does not exist. For example, clean cells of sector 2 at
+T 402 (6,000 rms, N1 154) and T 406 (1,900 rms, N1 186), in a window of two
+passes at threshold zero, give T 402 and PCI 464 in pass 0 and T 954, N1 0,
+PCI 0 in pass 1, and the second cell is never reported. At 200 or 300 samples
+apart both cells are found. The RTL follows the arithmetic above bit for bit,
+so this is a limit of the method, not of the RTL.
+
+We measured the distance with the model on pairs of clean cells of one sector
+with random identities and phases, in windows of two passes at threshold zero
+(run record 2026-12-22-specification-bounds).
+With the found cell at a timing of 475 or less, so that its secondary starts
+within the searched lags, the second cell was lost in these shares of the pairs
+(200 pairs a distance, 1,000 from 40 to 52 samples):
+
+=====================  ============  ===========
+Timing distance        10 dB apart   3 dB apart
+=====================  ============  ===========
+up to 28 samples       all           all
+30                     98%           93%
+33                     64%           50%
+36                     16%           12%
+40                     1.5%          0.7%
+44                     0.1%          none
+45 to 60               none          none
+=====================  ============  ===========
+
+Pairs 6 dB and 20 dB apart behaved alike, with every pair lost up to 29
+samples apart and none from 42 (40 to 100 pairs a distance). In a window of
+four passes a later pass found the second cell once the ghost had been
+cancelled, in a few pairs at 15 samples apart and in every pair from 26, but
+never closer than 15. With the found cell anywhere in the window, two passes
+lost about half or more of the pairs up to 28 samples apart, and none from 43.
+
 Units
 -----
 
@@ -249,8 +291,24 @@ Result and hand-over                   100
 Total                                  19,500       limit 22,000
 =====================================  ===========  =================================
 
-The figures are for LAGS 4. At LAGS 8 the primary search takes about 4,300
-cycles and the pass about 15,300; LAGS 2 would take 28,000 and is ruled out.
+The figures are the plan's, for LAGS 4. In the RTL the primary search streams
+1,024 / LAGS groups of 33 cycles, and the pipeline behind the lanes and the
+hand-over of the last group's 3 LAGS sums add 3 LAGS + 19 cycles up to the
+threshold test. Nothing else in a pass depends on LAGS, and the residual's
+length depends on the timing, from fewest words at timing 0 to most at odd
+timings from 19. As the RESULT's word 4 counts them:
+
+===================  ==================  ==================
+Pass                 LAGS 4              LAGS 8
+===================  ==================  ==================
+finds no cell        8,479               4,267
+finds a cell         19,224 to 19,235    15,012 to 15,023
+===================  ==================  ==================
+
+A copy of the testbench with the block built at LAGS 8 gave these figures on
+its cases, as did the testbench at LAGS 4, and on the workload it measured
+19,255 cycles a pass at the ports at LAGS 4 and 15,041 at LAGS 8 (run record
+2026-12-22-specification-bounds). LAGS 2 would take 28,000 and is ruled out.
 
 All 256 rows of the searched set are copied to the other set, a row a cycle,
 during stages 2 to 8 of the forward transforms, when nothing else reads the
@@ -335,6 +393,32 @@ main domain's reset is stretched to eight cycles after its synchronizer
 releases, and every clock gate is open while its domain is in reset, so each
 gated flop sees reset on several edges. In ``test_mode`` the synchronizers are
 bypassed.
+
+A reset asserts at any time, so it reaches the ports and the other domain's
+logic in two ways only. Where the port rules need it at once, a gate takes the
+synchronizer's cleared output: ``smp_ready`` is its register ANDed with the
+main reset, ``rpt_valid`` its register with the fabric reset, and ``cmd_ready``
+its register with the fabric side's FIFO reset, and the report framer sends no
+word from the FIFO while that side's synchronizer is cleared. Everywhere else
+the other domain's reset passes one flip-flop before any state register reads
+it. The fabric side samples a main reset in ``main_seen_n``, which alone feeds
+the framers' cut and pad decisions and the link STATUS, and the sequencer reads
+a fabric reset from the last flop of the main side's FIFO hold
+(``main_hold[7]``), which falls one cycle after the reset asserts and rises at
+the same edge as the FIFO's reset.
+
+The gated handshakes also decide whether a word moved, which the framers'
+packet counters must follow, and a gate can change just before an edge. So
+each framer lets one flop take that decision and counts a cycle later from
+it. On the command link ``cmd_took`` samples the handshake and
+``cmd_took_length`` the word's length field, and ``cmd_left`` and ``cmd_drop``
+are brought up to date from them before the next word is judged. On the
+report link the FIFO's gate reaches ``rpt_full`` alone. A fetched word is
+loaded into ``rpt_data`` whether or not it is sent, and ``rpt_left`` counts it
+a cycle later if ``rpt_full`` shows it sent, taking a header's length from
+``rpt_data``. A reset that meets an edge can still leave it open whether that
+word moved, as it can for the fabric's own flip-flops, but never leaves a
+counter part way between two values.
 
 Clock gates (``ncs_clock_gate``, around the kit's ICG cell) stop a unit or a
 macro while it is idle, with ``scan_en`` on the gate's test enable, so every
