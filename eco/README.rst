@@ -111,8 +111,8 @@ d4eb10d).
 ==========================  ================================================================
 File                        Contents
 ==========================  ================================================================
-``reset/rtl.patch``         ``ncs_link``, ``ncs_capture`` and the revision (7) in ``ncs_pkg``
-``reset/wide.patch``        the same change in the wide derivative's capture
+``reset/rtl.patch``         ``ncs_link``, the gate on ``smp_ready`` in ``ncs``, and the
+                            revision (7) in ``ncs_pkg``
 ``reset/tb.patch``          the bench's port check at every edge, and the resets that meet
                             a transfer, run after the main and fabric reset runs
 ``reset/tests.mk``          ``reset-ports`` and ``reset-race`` (``RESET_TEST_RTL`` picks the

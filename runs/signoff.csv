@@ -42,19 +42,19 @@ ncs_eco1,synth_cells,58338
 ncs_eco1,timed_endpoints,44154
 ncs_eco1,wire_length_um,436305
 ncs_fast,bench_pass_cycles,19255
-ncs_fast,cell_area_um2,9661.41
+ncs_fast,cell_area_um2,9764.15
 ncs_fast,core_area_um2,31809.8
 ncs_fast,die_area_um2,33392.4
-ncs_fast,excepted_endpoints,4310
-ncs_fast,exceptions,14
-ncs_fast,hold_slack_ns,0.008265
+ncs_fast,excepted_endpoints,4401
+ncs_fast,exceptions,15
+ncs_fast,hold_slack_ns,0.008074
 ncs_fast,max_delays_ns,1.2
 ncs_fast,period_ns,0.8
-ncs_fast,power_mw,51.45
-ncs_fast,setup_slack_ns,0.058307
-ncs_fast,synth_cells,59230
-ncs_fast,timed_endpoints,44154
-ncs_fast,wire_length_um,434959
+ncs_fast,power_mw,51.6722
+ncs_fast,setup_slack_ns,0.056833
+ncs_fast,synth_cells,60102
+ncs_fast,timed_endpoints,44241
+ncs_fast,wire_length_um,439104
 ncs_metal1,bench_pass_cycles,19255
 ncs_metal1,cell_area_um2,9503.7
 ncs_metal1,core_area_um2,31809.8

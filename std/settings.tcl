@@ -5,6 +5,13 @@
 # Pins at release 1.3's places, as the 1.25 GHz grade has them
 set pin_file fast/pins.csv
 
+# Placement
+# The core is at 46% utilization, but at the flow's target density of 0.62 the
+# placer packs the window's read multiplexers between the two macro rows, where
+# the global route overflowed two vertical edges by a track after repair. The
+# die has the room to spread them.
+set place_density 0.55
+
 # Repair
 # The first build overflowed one M5 edge by a track after repair at global
 # route, in the window's read multiplexers west of set 1, where the repair had

@@ -1,6 +1,6 @@
 # Sources of the wide-window derivative: release 1.7's thrice-patched RTL with
-# the derivative's own units in place of the ones they replace, and release
-# 1.7's reset patch applied to its capture. Included from wide/wide.mk.
+# the derivative's own units in place of the ones they replace. Included from
+# wide/wide.mk.
 
 WIDE_RTL := $(WIDE_DIR)/rtl
 WIDE_RTL_LIST := $(WIDE_RTL)/files.f
@@ -9,7 +9,7 @@ WIDE_MODELS = wide/rtl/models/fakeram_256x128.sv rtl/models/fakeram7_256x32.sv
 
 # Each set is two 256x128 macros, so the 256x64 wrapper drops out of the list.
 WIDE_RTL_FILES = $(patsubst rtl/%,$(WIDE_RTL)/%,$(subst rtl/ncs_sram_256x64.sv,rtl/ncs_sram_256x128.sv,$(RTL_FILES)))
-WIDE_SRC_INPUTS = $(RS_SRC_INPUTS) $(WIDE_UNITS) eco/reset/wide.patch wide/sources.mk
+WIDE_SRC_INPUTS = $(RS_SRC_INPUTS) $(WIDE_UNITS) wide/sources.mk
 
 .PHONY: wide-sources
 # Both lanes of a macro must share a row in every aligner request, which
@@ -24,7 +24,6 @@ wide-sources: reset-sources
 	  cp $(RS_RTL)/*.sv $(WIDE_RTL)/ && \
 	  rm $(WIDE_RTL)/ncs_sram_256x64.sv && \
 	  cp $(WIDE_UNITS) $(WIDE_RTL)/ && \
-	  patch --quiet --forward --no-backup-if-mismatch -r - -d $(WIDE_RTL) -p1 <eco/reset/wide.patch && \
 	  sed -e 's|^rtl/ncs_sram_256x64\.sv$$|rtl/ncs_sram_256x128.sv|' -e 's|^rtl/|$(WIDE_RTL)/|' \
 	    $(RTL_LIST) >$(WIDE_RTL_LIST) && \
 	  $(STAMP) write $(WIDE_DIR)/sources.stamp $(WIDE_SRC_INPUTS) && \

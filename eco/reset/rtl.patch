@@ -1,55 +1,40 @@
---- a/ncs_capture.sv
-+++ b/ncs_capture.sv
-@@ -24,6 +24,7 @@
- );
+--- a/ncs.sv
++++ b/ncs.sv
+@@ -28,6 +28,8 @@
  
-   logic        take;
-+  logic        ready;
-   logic [10:0] count;
-   logic        last;
-   logic        closing;
-@@ -32,11 +33,14 @@
-   logic [7:0]  write_row;
-   logic [63:0] write_word;
+   // main reset
+   logic                  main_sync_n;
++  logic                  stream_open_n;
++  logic                  capture_ready;
+   logic [7:0]            main_stretch;
+   logic                  main_rst_n;
  
-+  // The port drops with the reset itself, not at the next edge, so no sample
-+  // is taken while the capture is cleared.
-+  assign smp_ready = ready & rst_n;
-   assign take = smp_valid & smp_ready;
+@@ -113,12 +115,24 @@
  
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      smp_ready <= 1'b0;
-+      ready <= 1'b0;
-       count <= '0;
-       last <= 1'b0;
-       closing <= 1'b0;
-@@ -47,14 +51,14 @@
-       closing <= 1'b0;
-       cap_done <= closing;
-       if (cap_start) begin
--        smp_ready <= 1'b1;
-+        ready <= 1'b1;
-         count <= '0;
-         last <= 1'b0;
-       end else if (take) begin
-         count <= count + 1'b1;
-         last <= (count == 11'd2046);
-         if (last) begin
--          smp_ready <= 1'b0;
-+          ready <= 1'b0;
-           closing <= 1'b1;
-         end
-         if (count[0]) begin
-@@ -62,7 +66,7 @@
-         end
-       end
-       if (cap_abort) begin
--        smp_ready <= 1'b0;
-+        ready <= 1'b0;
-       end
-     end
-   end
+   assign main_rst_n = main_sync_n & (main_stretch[7] | test_mode);
+ 
++  // smp_ready drops with the reset itself, not at the next edge, so no sample
++  // moves while the capture is cleared. Its gate has a synchronizer of its own,
++  // so that no unit reads a net of the reset tree as data.
++  ncs_reset_sync u_rst_stream (
++    .clk       (clk),
++    .clear_n   (rst_n),
++    .test_mode (test_mode),
++    .rst_n     (stream_open_n)
++  );
++
++  assign smp_ready = capture_ready & stream_open_n;
++
+   ncs_capture u_capture (
+     .clk       (clk),
+     .rst_n     (main_rst_n),
+     .smp_valid (smp_valid),
+     .smp_data  (smp_data),
+-    .smp_ready (smp_ready),
++    .smp_ready (capture_ready),
+     .cap_start (cap_start),
+     .cap_abort (cap_abort),
+     .cap_done  (cap_done),
 --- a/ncs_link.sv
 +++ b/ncs_link.sv
 @@ -5,7 +5,9 @@
