@@ -62,6 +62,13 @@ timing_line "repaired global route"
 
 global_connect
 write_db $out/route/1_global.odb
-if {$overflow > 0} {
+# A settings file may let detailed routing take a few edges over the derated
+# capacity (route_overflow_limit, with its reason there); the routed stage
+# still fails on any violation of the router.
+set overflow_limit 0
+if {[info exists route_overflow_limit]} {
+  set overflow_limit $route_overflow_limit
+}
+if {$overflow > $overflow_limit} {
   error "global route overflows on $overflow gcell edges, listed in $out/route/reports/congestion.rpt"
 }

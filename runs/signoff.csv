@@ -14,19 +14,19 @@ ncs,synth_cells,57841
 ncs,timed_endpoints,44142
 ncs,wire_length_um,434086
 ncs_compact,bench_pass_cycles,19255
-ncs_compact,cell_area_um2,9430.3
+ncs_compact,cell_area_um2,9479.9
 ncs_compact,core_area_um2,25238.2
 ncs_compact,die_area_um2,26650
-ncs_compact,excepted_endpoints,4294
-ncs_compact,exceptions,10
-ncs_compact,hold_slack_ns,0.005893
+ncs_compact,excepted_endpoints,4385
+ncs_compact,exceptions,11
+ncs_compact,hold_slack_ns,0.005886
 ncs_compact,max_delays_ns,0.8
 ncs_compact,period_ns,0.8889
-ncs_compact,power_mw,48.0455
-ncs_compact,setup_slack_ns,0.057346
-ncs_compact,synth_cells,58187
-ncs_compact,timed_endpoints,44154
-ncs_compact,wire_length_um,428767
+ncs_compact,power_mw,48.2806
+ncs_compact,setup_slack_ns,0.048223
+ncs_compact,synth_cells,57972
+ncs_compact,timed_endpoints,44241
+ncs_compact,wire_length_um,421781
 ncs_eco1,bench_pass_cycles,19255
 ncs_eco1,cell_area_um2,9450.93
 ncs_eco1,core_area_um2,31809.8
@@ -83,6 +83,20 @@ ncs_spare,setup_slack_ns,0.051894
 ncs_spare,synth_cells,58338
 ncs_spare,timed_endpoints,44154
 ncs_spare,wire_length_um,437043
+ncs_std,bench_pass_cycles,19255
+ncs_std,cell_area_um2,9479
+ncs_std,core_area_um2,31809.8
+ncs_std,die_area_um2,33392.4
+ncs_std,excepted_endpoints,4385
+ncs_std,exceptions,11
+ncs_std,hold_slack_ns,0.006508
+ncs_std,max_delays_ns,0.8
+ncs_std,period_ns,0.8889
+ncs_std,power_mw,47.9932
+ncs_std,setup_slack_ns,0.062881
+ncs_std,synth_cells,57972
+ncs_std,timed_endpoints,44241
+ncs_std,wire_length_um,444123
 ncs_wide,bench_pass_cycles,19258
 ncs_wide,cell_area_um2,9680.27
 ncs_wide,core_area_um2,25238.2

@@ -667,7 +667,10 @@ def check_chains(check, design, settings, chains_report):
                     elif design.kind(inst) == "logic" and len(design.inputs(inst)) == 1 and design.output(inst):
                         flip = 1 if design.components[inst]["master"].startswith("INV") else 0
                         frontier.append((design.pin_net[(inst, design.output(inst))], parity ^ flip))
-            if len(found) + len([r for r in reached if r[0] == f"scan_out[{index}]"]) != 1:
+            # The last flop's output may also reach a functional port, through
+            # the port's buffer, so the chain's end is its own scan output.
+            ends = [r for r in reached if r[0] == f"scan_out[{index}]"]
+            if len(found) + len(ends) != 1:
                 fault = f"after {len(members)} flops the chain forks or stops"
                 break
             if found:
@@ -680,8 +683,8 @@ def check_chains(check, design, settings, chains_report):
                 inversions += parity + 1
                 net = design.pin_net.get((inst, "QN"))
             else:
-                inversions += reached[0][1]
-                ending = reached[0][0]
+                inversions += ends[0][1]
+                ending = ends[0][0]
                 break
         clocks = collections.Counter(domains.get(m) or design.clock_root(m) for m in members)
         traced.append({"clock": clock, "members": members, "inverts": inversions % 2 == 1,

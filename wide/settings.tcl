@@ -25,14 +25,15 @@ set window_channel 7.0
 # places but on the west edge, which moves above the window row
 set pin_file wide/pins.csv
 
-# Placement
-# With release 1.7's link the global route overflowed two gcell edges by a
-# track each, above set 1's channel and at the corner of u_set1_m1, where the
-# window's read multiplexers and the hold buffers of the repair meet the
-# channel's pins. At a target density of 0.60 two edges still overflowed after
-# repair, at 0.61 none (run record 2026-12-22-reset-handling). The margin is
-# small, as the review's DR-79 says of this spot.
-set place_density 0.61
+# Global route
+# With release 1.7's netlist the global route left one to three gcell edges a
+# track over their derated capacity after repair, in or above the mouths of
+# the window channels, where the macros' pins leave (review, DR-79). The
+# router reported free tracks on each, and target densities of 0.60 to 0.62,
+# hold repaired after the tree and a lower hold margin each left one to three
+# such edges (run record 2026-12-22-reset-handling). Detailed routing takes
+# them, and the routed stage still fails on any violation.
+set route_overflow_limit 3
 
 # Power grid
 set pdn_macro_cells {fakeram_256x128 fakeram7_256x32}
