@@ -25,6 +25,10 @@ Release  Tag, commit     Configuration     DEF checksum  Run records
                                                          2026-12-21-release-1.5
 1.6      (not tagged)    ``ncs_wide``      d118d209      2026-12-21-wide-trial,
                                                          2026-12-21-release-1.6
+1.7      (not tagged)    ``ncs_std``       d86464c0      2026-12-22-reset-handling,
+                         ``ncs_fast``      af837811      2026-12-22-specification-bounds
+                         ``ncs_compact``   8b03458a
+                         ``ncs_wide``      see below
 =======  ==============  ================  ============  ======================================
 
 Release 1.0
@@ -287,3 +291,28 @@ The release is not yet made: ``make signoff`` from a clean checkout with all
 five configurations and the tag are still to come. Open are the window unit's mutants (25 of 30 against 26), the routing
 over set 1's macro at the row's east end (DR-79) and the spare reach of the
 link's reset synchronizer flops (DR-81).
+
+Release 1.7
+-----------
+
+Release 1.7 mends how the block meets its resets. The ready and valid ports
+fall as their reset asserts, the report link sends no FIFO word once a main
+reset has asserted, and the other domain's reset reaches state registers only
+through one flip-flop, while each framer counts the gated handshake a cycle
+later from one flop (DR-83 to DR-88). The change is a third patch set on
+release 1.3's twice-patched RTL, the revision field reads 7, and every
+delivered configuration was laid out anew from synthesis: the 1.125 GHz block
+in release 1.3's die and pins (``ncs_std``, in place of the tape-out database
+and metal ECO), the 1.25 GHz grade, and both derivatives. The same release
+states the bounds that the interface lacked (run record
+2026-12-22-specification-bounds).
+
+On the builds of commit d022c63's layout sources, ``signoff run --record``
+gave SIGNOFF PASS for ``ncs_std`` (setup +62.9 ps, hold +6.5 ps at FF, 47.99
+mW, drop 0.39%), ``ncs_fast`` (+56.8 ps, +8.1 ps, 51.67 mW, 0.52%) and
+``ncs_compact`` (+48.2 ps, +5.9 ps, 48.28 mW, 0.53%), and every project check
+passed (run record 2026-12-22-reset-handling). ``ncs_wide`` passed its project
+checks, and its recorded sign-off was started last. Not run for the release:
+``make signoff`` from a clean checkout, the hand-off views and their model
+check, and the tag.
+
