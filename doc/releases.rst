@@ -28,7 +28,7 @@ Release  Tag, commit     Configuration     DEF checksum  Run records
 1.7      (not tagged)    ``ncs_std``       d86464c0      2026-12-22-reset-handling,
                          ``ncs_fast``      af837811      2026-12-22-specification-bounds
                          ``ncs_compact``   8b03458a
-                         ``ncs_wide``      see below
+                         ``ncs_wide``      0fac37fc
 =======  ==============  ================  ============  ======================================
 
 Release 1.0
@@ -311,8 +311,8 @@ On the builds of commit d022c63's layout sources, ``signoff run --record``
 gave SIGNOFF PASS for ``ncs_std`` (setup +62.9 ps, hold +6.5 ps at FF, 47.99
 mW, drop 0.39%), ``ncs_fast`` (+56.8 ps, +8.1 ps, 51.67 mW, 0.52%) and
 ``ncs_compact`` (+48.2 ps, +5.9 ps, 48.28 mW, 0.53%), and every project check
-passed (run record 2026-12-22-reset-handling). ``ncs_wide`` passed its project
-checks, and its recorded sign-off was started last. Not run for the release:
+passed (run record 2026-12-22-reset-handling). ``ncs_wide`` gave SIGNOFF PASS too
+(+60.6 ps, +5.9 ps, 45.68 mW, 0.73%). Not run for the release:
 ``make signoff`` from a clean checkout, the hand-off views and their model
 check, and the tag.
 

@@ -98,16 +98,16 @@ ncs_std,synth_cells,57972
 ncs_std,timed_endpoints,44241
 ncs_std,wire_length_um,444123
 ncs_wide,bench_pass_cycles,19258
-ncs_wide,cell_area_um2,9680.27
+ncs_wide,cell_area_um2,9713.49
 ncs_wide,core_area_um2,25238.2
 ncs_wide,die_area_um2,26650
-ncs_wide,excepted_endpoints,4236
-ncs_wide,exceptions,10
-ncs_wide,hold_slack_ns,0.005077
+ncs_wide,excepted_endpoints,4329
+ncs_wide,exceptions,11
+ncs_wide,hold_slack_ns,0.005877
 ncs_wide,max_delays_ns,0.8
 ncs_wide,period_ns,0.8889
-ncs_wide,power_mw,45.2699
-ncs_wide,setup_slack_ns,0.060408
-ncs_wide,synth_cells,59599
-ncs_wide,timed_endpoints,44449
-ncs_wide,wire_length_um,469506
+ncs_wide,power_mw,45.6775
+ncs_wide,setup_slack_ns,0.060623
+ncs_wide,synth_cells,59963
+ncs_wide,timed_endpoints,44537
+ncs_wide,wire_length_um,494765

@@ -28,33 +28,31 @@ d022c63's layout sources (run record 2026-12-22-reset-handling).
 | Target | Limit | ncs_std | ncs_fast | ncs_compact | ncs_wide |
 |---|---|---|---|---|---|
 | Configuration | | 1.125 GHz, release 1.3's die and pins | 1.25 GHz grade | compact derivative | wide-window derivative |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps (grade 800 ps), 40 ps kept | +62.9 ps | +56.8 ps | +48.2 ps | see Status |
-| Hold at FF (SS), 8 ps uncertainty | met | +6.5 (+16.9) ps | +8.1 (+22.3) ps | +5.9 (+17.0) ps | see Status |
-| Fabric clock, crossings | 2.0 ns, 800 ps | met | met, Gray bits within 400 ps | met | see Status |
-| Scan shift setup at SS | 100 MHz | +190.6 ps | +124.8 ps | +148.3 ps | see Status |
-| Pass time on the workload | 22,000 cycles | 19,255 (17.1 us) | 19,255 (15.4 us) | 19,255 (17.1 us) | 19,258 (17.1 us, release 1.6) |
-| Results against the model, 12 runs | bit-exact | exact, revision 7 | exact | exact | exact on RTL |
-| `clk` insertion, skew at SS (FF) | 350 ps, 80 ps | 249.6, 25.8 (153.6, 19.7) | 253.4, 26.7 (154.9, 19.9) | 252.7, 28.1 (153.1, 17.5) | 253.0 ps, flow |
-| Power on the workload (macros) | project goal 56 mW, grade 62 mW | 47.99 (28.8) mW | 51.67 (29.8) mW | 48.28 (28.8) mW | see Status |
-| Static IR drop, worst rail | 3% | 0.39% | 0.52% | 0.53% | see Status |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 888.9 ps (grade 800 ps), 40 ps kept | +62.9 ps | +56.8 ps | +48.2 ps | +60.6 ps |
+| Hold at FF (SS), 8 ps uncertainty | met | +6.5 (+16.9) ps | +8.1 (+22.3) ps | +5.9 (+17.0) ps | +5.9 (+18.7) ps |
+| Fabric clock, crossings | 2.0 ns, 800 ps | met | met, Gray bits within 400 ps | met | met |
+| Scan shift setup at SS | 100 MHz | +190.6 ps | +124.8 ps | +148.3 ps | +135.7 ps |
+| Pass time on the workload | 22,000 cycles | 19,255 (17.1 us) | 19,255 (15.4 us) | 19,255 (17.1 us) | 19,258 (17.1 us) |
+| Results against the model, 12 runs | bit-exact | exact, revision 7 | exact | exact | exact |
+| `clk` insertion, skew at SS (FF) | 350 ps, 80 ps | 249.6, 25.8 (153.6, 19.7) | 253.4, 26.7 (154.9, 19.9) | 252.7, 28.1 (153.1, 17.5) | 253.0 ps, flow's figure |
+| Power on the workload (macros) | project goal 56 mW, grade 62 mW | 47.99 (28.8) mW | 51.67 (29.8) mW | 48.28 (28.8) mW | 45.68 (25.6) mW |
+| Static IR drop, worst rail | 3% | 0.39% | 0.52% | 0.53% | 0.73% |
 | Die | 1.4:1, 33,392 um2 (derivatives 26,714 at most) | 33,392 um2 | 33,392 um2 | 26,650 um2 | 26,650 um2 |
-| Cells synthesized, placed | about 50,000 placed | 57,972, 62,594 | 60,102, 65,711 | 57,972, 62,566 | |
+| Cells synthesized, placed | about 50,000 placed | 57,972, 62,594 | 60,102, 65,711 | 57,972, 62,566 | 59,963, 64,930 |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| DRC, LVS | no markers beyond a stock block's | 0, clean | 0, clean | 0, clean | see Status |
+| DRC, LVS | no markers beyond a stock block's | 0, clean | 0, clean | 0, clean | 0, clean |
 | Equivalence with | its RTL | thrice-patched RTL | same, at 800 ps | thrice-patched RTL | its own RTL |
-| Coverage of lines, branches; mutants caught | 90%; 85%, 70% | 99.3%, 98.9%; 27/30, 14/20 | 99.4%, 99.1%; 27/30, 14/20 | 99.3%, 98.9%; 27/30, 14/20 | |
+| Coverage of lines, branches; mutants caught | 90%; 85%, 70% | 99.3%, 98.9%; 27/30, 14/20 | 99.4%, 99.1%; 27/30, 14/20 | 99.3%, 98.9%; 27/30, 14/20 | 99.3%, 98.9%; 27/30, 15/20 |
 
 SRAM timing, power and drop rest on typical-only views and stated figures, so
 they are estimates, and DRC and LVS take the macros as black boxes.
 
 ## Status
 
-Release 1.7 (not yet tagged): `ncs_std`, `ncs_fast` and `ncs_compact` gave
-SIGNOFF PASS with record on this build, with every project check passing.
-`ncs_wide` passed its project checks (checksum, equivalence, floorplan and
-scan, scan shift, reset); its recorded sign-off run was started last and its
-result is given in the release history. `make signoff` from a clean checkout
-has not been run whole for release 1.7. `signoff/pending` is empty.
+Release 1.7 (not yet tagged): `ncs_std`, `ncs_fast`, `ncs_compact` and
+`ncs_wide` each gave SIGNOFF PASS with record on this build, and every project
+check passed. `make signoff` from a clean checkout has not been run whole for
+release 1.7. `signoff/pending` is empty.
 
 The layouts of releases 1.2 and 1.3 (the ABORT ECO, the spare stage and the
 metal ECO) are no longer delivered. make still builds them to their
