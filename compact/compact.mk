@@ -80,7 +80,7 @@ compact-early: compact-place
 	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_DIR)/place/$(TOP).def --out build/signoff/compact-early -j $(TOOL_THREADS)
 
 # The project's own checks on the tape-out database
-.PHONY: compact-checksum compact-equiv compact-place-check compact-scan-shift compact-reset-xcheck compact-signoff compact-function
+.PHONY: compact-checksum compact-equiv compact-place-check compact-scan-shift compact-reset-xcheck compact-reset-timing compact-signoff compact-function
 
 # The derivative's tape-out database must rebuild to the checksum of its
 # release build, which is also the start of any later metal ECO on it
@@ -105,10 +105,15 @@ compact-scan-shift: compact-final
 compact-reset-xcheck: compact-final
 	@$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$(COMPACT_TAPEOUT)/final/$(TOP).v RESET_OUT=$(COMPACT_DIR)/xcheck
 
+# Each port reset to the ready and valid ports within 800 ps, port to port,
+# on the tape-out database at both corners
+compact-reset-timing: compact-final
+	@$(MAKE) --no-print-directory $(COMPACT_VARS) FLOW_OUT=$(COMPACT_TAPEOUT) reset-timing RESET_TIMING_AFTER=
+
 # Each runs even when an earlier one fails
 compact-signoff: compact-final metal1-final
 	@failed=""; \
-	for check in compact-checksum compact-equiv compact-place-check compact-scan-shift compact-reset-xcheck; do \
+	for check in compact-checksum compact-equiv compact-place-check compact-scan-shift compact-reset-xcheck compact-reset-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP)_compact.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \

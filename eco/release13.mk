@@ -166,3 +166,12 @@ views: metal1-final
 .PHONY: metal1-function
 metal1-function: metal1-sources
 	signoff run signoff/$(TOP)_metal1.toml --only lock,design,bench,coverage,mutants --out build/signoff/metal1-function
+
+# The reset-to-port check on release 1.3's tape-out layout, whose ready and
+# valid ports have synchronous resets: it must find no path and fail
+.PHONY: reset-timing-1.3
+reset-timing-1.3: metal1-final
+	@if $(MAKE) --no-print-directory FLOW_OUT=$(M1_DIR) FLOW_NETLIST=$(M1_DIR)/synth/$(TOP).v reset-timing RESET_TIMING_AFTER=; then \
+	  echo "reset-timing-1.3: the check passed release 1.3's layout, which has no reset path to these ports"; exit 1; \
+	fi
+	@echo "reset-timing-1.3: the check failed on release 1.3's layout, as it must"

@@ -65,7 +65,7 @@ fast-early: fast-place
 	signoff run signoff/$(TOP)_fast.toml --early $(FAST_DIR)/place/$(TOP).def --out build/signoff/fast-early -j $(TOOL_THREADS)
 
 # The project's own checks on the tape-out database
-.PHONY: fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck fast-signoff fast-function
+.PHONY: fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck fast-reset-timing fast-signoff fast-function
 
 # The grade's tape-out database must rebuild to the checksum of its release
 # build, which is also the start of any later metal ECO on it
@@ -90,10 +90,15 @@ fast-scan-shift: fast-final
 fast-reset-xcheck: fast-final
 	@$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$(FAST_TAPEOUT)/final/$(TOP).v RESET_OUT=$(FAST_DIR)/xcheck
 
+# Each port reset to the ready and valid ports within 800 ps, port to port,
+# on the tape-out database at both corners
+fast-reset-timing: fast-final
+	@$(MAKE) --no-print-directory $(FAST_VARS) FLOW_OUT=$(FAST_TAPEOUT) reset-timing RESET_TIMING_AFTER=
+
 # Each runs even when an earlier one fails
 fast-signoff: fast-final metal1-final
 	@failed=""; \
-	for check in fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck; do \
+	for check in fast-checksum fast-equiv fast-place-check fast-scan-shift fast-reset-xcheck fast-reset-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP)_fast.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \

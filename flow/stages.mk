@@ -13,7 +13,7 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 FLOW_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route-global route-detail route-eco route finish gds final final-checks \
+.PHONY: cts route-global route-detail route-eco route finish gds final final-checks reset-timing \
   clock-check vt-share outline-check signoff-route
 
 final: finish gds final-checks
@@ -68,6 +68,15 @@ final-checks: clock-check vt-share outline-check
 
 clock-check: finish
 	$(call flow-check,clock-check,$(CLOCK_CHECK),$(FLOW_FINAL)/reports/clock.rpt,$(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef scripts/clock_check.tcl $(FLOW_LATE) constraints)
+
+# Reset to port: each port reset to smp_ready, cmd_ready and rpt_valid within
+# 800 ps, port to port, at both corners. A tape-out database in a folder of
+# its own is checked with RESET_TIMING_AFTER empty.
+RESET_TIMING_AFTER ?= finish
+RESET_TIMING = $(FLOW_ENV) $(PNR) -exit scripts/reset_timing.tcl
+
+reset-timing: $(RESET_TIMING_AFTER)
+	$(call flow-check,reset-timing,$(RESET_TIMING),$(FLOW_FINAL)/reports/reset_timing.rpt,$(FLOW_FINAL)/$(TOP).odb $(FLOW_FINAL)/$(TOP).spef scripts/reset_timing.tcl flow/corners.tcl flow/settings.tcl $(FLOW_GRADE) constraints)
 
 vt-share: finish
 	$(call flow-check,vt-share,$(VT_SHARE),$(FLOW_FINAL)/reports/vt_share.rpt,$(FLOW_FINAL)/$(TOP).def scripts/vt_share.py VT_SHARE_OPTIONS=$(subst $(space),:,$(VT_SHARE_OPTIONS)))

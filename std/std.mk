@@ -54,7 +54,7 @@ std-early: std-place
 	signoff run signoff/$(TOP)_std.toml --early $(STD_DIR)/place/$(TOP).def --out build/signoff/std-early -j $(TOOL_THREADS)
 
 # The project's own checks on the tape-out database
-.PHONY: std-checksum std-equiv std-place-check std-scan-shift std-reset-xcheck std-signoff std-function
+.PHONY: std-checksum std-equiv std-place-check std-scan-shift std-reset-xcheck std-reset-timing std-signoff std-function
 
 # The block's tape-out database must rebuild to the checksum of its release
 # build, which is also the start of any later metal ECO on it
@@ -79,10 +79,15 @@ std-scan-shift: std-final
 std-reset-xcheck: std-final
 	@$(MAKE) --no-print-directory reset-xcheck RESET_NETLIST=$(STD_TAPEOUT)/final/$(TOP).v RESET_OUT=$(STD_DIR)/xcheck
 
+# Each port reset to the ready and valid ports within 800 ps, port to port,
+# on the tape-out database at both corners
+std-reset-timing: std-final
+	@$(MAKE) --no-print-directory $(STD_VARS) FLOW_OUT=$(STD_TAPEOUT) reset-timing RESET_TIMING_AFTER=
+
 # Each runs even when an earlier one fails
 std-signoff: std-final metal1-final
 	@failed=""; \
-	for check in std-checksum std-equiv std-place-check std-scan-shift std-reset-xcheck; do \
+	for check in std-checksum std-equiv std-place-check std-scan-shift std-reset-xcheck std-reset-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP)_std.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \

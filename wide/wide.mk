@@ -87,7 +87,7 @@ wide-early: wide-place
 	signoff run signoff/$(TOP)_wide.toml --early $(WIDE_DIR)/place/$(TOP).def --out build/signoff/wide-early -j $(TOOL_THREADS)
 
 # The project's own checks on the tape-out database
-.PHONY: wide-equiv wide-place-check wide-scan-shift wide-reset-xcheck wide-signoff wide-function
+.PHONY: wide-equiv wide-place-check wide-scan-shift wide-reset-xcheck wide-reset-timing wide-signoff wide-function
 
 wide-equiv: wide-final
 	@$(WIDE_MAKE) equiv EQ_NETLIST=$(WIDE_TAPEOUT)/final/$(TOP).v EQ_WORK=$(realpath build)/$(WIDE)/equiv
@@ -117,10 +117,15 @@ wide-checksum: wide-final
 	  { echo "wide-checksum: $(WIDE_TAPEOUT)/final/$(TOP).def is not the derivative's released tape-out database"; exit 1; }
 	@echo "wide-checksum: $(WIDE_TAPEOUT)/final/$(TOP).def is the derivative's released tape-out database"
 
+# Each port reset to the ready and valid ports within 800 ps, port to port,
+# on the tape-out database at both corners
+wide-reset-timing: wide-final
+	@$(MAKE) --no-print-directory $(WIDE_VARS) FLOW_OUT=$(WIDE_TAPEOUT) reset-timing RESET_TIMING_AFTER=
+
 # Each runs even when an earlier one fails
 wide-signoff: wide-final metal1-final
 	@failed=""; \
-	for check in wide-checksum wide-equiv wide-place-check wide-scan-shift wide-reset-xcheck; do \
+	for check in wide-checksum wide-equiv wide-place-check wide-scan-shift wide-reset-xcheck wide-reset-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/$(TOP)_wide.toml -j $(TOOL_THREADS) || failed="$$failed signoff"; \
