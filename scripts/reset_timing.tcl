@@ -1,11 +1,13 @@
 # Delay from each port reset to smp_ready, cmd_ready and rpt_valid, port to
-# port, at the slow and fast corners on extracted parasitics, in operation
+# port, and from each port reset to the registers that it resets as data,
+# at the slow and fast corners on extracted parasitics, in operation
 # (scan_en and test_mode low). Run in the layout tool with FLOW_OUT set, as
 # make reset-timing does; RESET_TIMING_DB and RESET_TIMING_SPEF name other
 # inputs, RESET_TIMING_PATHS the file for the paths in full, and
 # RESET_TIMING_LIMIT another bound in ps. Exits 1 when a path is
-# longer than the bound, and 2 when it can't measure, a path that the
-# interface promises and the timer can't find among them.
+# longer than the bound or a register misses the edge, and 2 when it can't
+# measure, a path that the interface promises and the timer can't find among
+# them.
 #
 # The interface has each of the three ports fall within 800 ps of the fall of
 # a reset that acts on it. The constraints can't carry that bound: a maximum
@@ -26,8 +28,9 @@
 #
 # Seen to fail on release 1.3's layout (make reset-timing-1.3), whose ports
 # have synchronous resets: no path from either reset to any of the three
-# ports, exit 2. With RESET_TIMING_LIMIT below a measured figure it reports
-# FAIL at that path and exits 1.
+# ports, exit 2. With RESET_TIMING_LIMIT=350 on ncs_std it failed three port
+# paths at SS, and with RESET_TIMING_LIMIT=700 on ncs_fast the registers
+# behind rst_n at SS (u_link.cmd_open, slack -49.5 ps), each exit 1.
 
 set limit_ps 800
 if {[info exists ::env(RESET_TIMING_LIMIT)]} {
@@ -93,7 +96,7 @@ set unmeasured 0
 # TO, checked against the bound, as a line of the table
 proc measure {corner reset to label must} {
   global limit_ps misses unmeasured
-  set paths [find_timing_paths -path_delay max -corner $corner -fall_from [get_ports $reset] -fall_to $to]
+  set paths [find_timing_paths -path_delay max -corner $corner -sort_by_slack -fall_from [get_ports $reset] -fall_to $to]
   if {[llength $paths] == 0} {
     if {$must} {
       puts [format "FAIL  %-4s %-9s -> %-9s no path, though the interface has it fall" $corner $reset $label]
@@ -147,6 +150,55 @@ foreach corner {slow fast} {
         -format full -fields {slew cap fanout} -digits 1
     }
   }
+}
+sta::redirect_file_end
+
+# The registers behind the synchronizers. The interface has a reset that
+# falls 800 ps or more before a rising edge of a clock at its port act at
+# that edge. Apart from the synchronizers, the block's flip-flops have
+# synchronous resets, which the reset reaches as data through a
+# synchronizer's clear, so neither the constraints nor sign-off time it.
+# Here each reset falls the bound before an edge of both clocks (an input
+# delay of the period less the bound, on clocks of 10 ns that exist only for
+# this), and the worst setup path from that fall to a register's data input
+# must meet, with the capture clock's insertion through the routed tree. This
+# comes after the ports, whose paths would otherwise start from these clocks.
+set period 10000
+create_clock -name reset_timing_clk -period $period [get_ports clk]
+create_clock -name reset_timing_fab_clk -period $period [get_ports fab_clk]
+set_propagated_clock [all_clocks]
+foreach reset $resets {
+  set_input_delay -clock reset_timing_clk [expr {$period - $limit_ps}] [get_ports $reset]
+  set_input_delay -clock reset_timing_fab_clk [expr {$period - $limit_ps}] [get_ports $reset] -add_delay
+}
+set data_pins [all_registers -data_pins]
+set worst_paths {}
+foreach corner {slow fast} {
+  foreach reset $resets {
+    set paths [find_timing_paths -path_delay max -corner $corner -sort_by_slack -fall_from [get_ports $reset] -to $data_pins]
+    if {[llength $paths] == 0} {
+      puts [format "FAIL  %-4s %-9s -> registers no path to any register's data input" $corner $reset]
+      incr unmeasured
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    set verdict ok
+    if {$slack < 0} {
+      set verdict FAIL
+      incr misses
+    }
+    puts [format "%-4s  %-4s %-9s -> registers %6.1f ps from the fall, slack %.1f at the edge %d ps later (%s)" \
+      $verdict $corner $reset [expr {[get_property $path arrival] - ($period - $limit_ps)}] $slack $limit_ps $end]
+    lappend worst_paths $corner $reset $end
+  }
+}
+sta::redirect_file_append_begin $paths_file
+foreach {corner reset end} $worst_paths {
+  puts "### $corner $reset -> registers, the edge $limit_ps ps after the fall"
+  report_checks -path_delay max -corner $corner -fall_from [get_ports $reset] -to [get_pins $end] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 sta::redirect_file_end
 
