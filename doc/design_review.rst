@@ -1234,7 +1234,8 @@ record of the release give the release build's.
        logic behind them was cleared at once.
      - medium
      - Each is gated with its domain's reset (``cmd_ready`` with the FIFO
-       reset), and the paths are bounded at 800 ps port to port.
+       reset), and the paths are held at 800 ps port to port by the
+       reset-timing check (DR-89).
      - the bench's port check at every edge 800 ps after a reset asserted, in
        every run; ``test=fab_reset`` (resets 1.9 ns before an edge on each
        port)
@@ -1277,3 +1278,18 @@ record of the release give the release build's.
      - ``make reset-race`` (``main_report`` and ``main_command``:
        ``rpt_left[0]`` and ``cmd_left[0]`` 20 ps late), which fail on that
        first form
+   * - DR-89
+     - The reset-to-port paths of DR-84 had no timing bound: the constraints
+       took them out of setup checks as well as hold, and the timer does not
+       follow a reset through the synchronizers' clear, so neither the layout
+       nor sign-off measured them against the 800 ps that the interface
+       states.
+     - medium
+     - A check of the project's own times each reset to each of the three
+       ports at SS and FF on the tape-out layout, with the clear arcs turned
+       on, against 800 ps, and a reset that falls 800 ps before a clock edge
+       to the data input of every register behind the synchronizers; every
+       configuration's sign-off target runs it.
+     - ``make std-reset-timing``, ``fast-reset-timing``,
+       ``compact-reset-timing`` and ``wide-reset-timing``; ``make
+       reset-timing-1.3``, which must fail (no path on release 1.3's layout)

@@ -178,10 +178,19 @@ single cycle low of its clock is enough to reset a domain.
 
 From release 1.7, ``smp_ready``, ``cmd_ready`` and ``rpt_valid`` fall as their
 reset asserts, through the synchronizers' clear and one gate, without waiting
-for a clock edge. The block bounds these paths at 800 ps from port to port,
-and the timing models carry them as arcs from ``rst_n`` and ``fab_rst_n`` to
-the three outputs. A top that asserts a reset less than 800 ps before a clock
-edge must expect a transfer at that edge to go either way.
+for a clock edge: ``rst_n`` brings down ``smp_ready`` and ``cmd_ready``, and
+``fab_rst_n`` brings down ``cmd_ready`` and ``rpt_valid``. The block's
+constraints take these paths out of the setup checks, and the project's
+reset-timing check holds them at 800 ps from port to port on each tape-out
+layout at SS and FF. On release 1.7's builds the longest was 543.7 ps at SS
+(``ncs_fast``, ``rst_n`` to ``cmd_ready``); run record
+2026-12-22-reset-timing gives each path of each configuration. The timing
+models carry no arcs from ``rst_n`` or ``fab_rst_n`` to the three outputs,
+since the model writer, like the block's timer, does not follow a reset
+through a flip-flop's clear. A top that times its reset to its own flip-flops
+that sample these ports takes the 800 ps bound, or the run record's figures,
+in place of an arc. A top that asserts a reset less than 800 ps before a
+clock edge must expect a transfer at that edge to go either way.
 
 ``test_mode`` and ``scan_en`` must be held low in operation. In shift both are
 high and both clocks run at 10 ns. ``test_mode`` bypasses the reset

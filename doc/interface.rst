@@ -402,12 +402,12 @@ domain's reset. At power-up both resets must be asserted, because the link's
 registers are cleared by ``fab_rst_n`` alone, so ``rpt_valid`` and ``rpt_data``
 are undefined until ``fab_rst_n`` has been low.
 
-A reset reaches every flip-flop that it acts on within 800 ps of the fall at its
-port, so a reset that falls 800 ps or more before a rising edge of a clock acts
-at that edge, and one that falls closer acts at that edge or at the next.
-``smp_ready``, ``cmd_ready`` and ``rpt_valid`` do not wait for an edge. Each
-falls within the same 800 ps, so no word moves on a port while the logic
-behind it is in reset.
+A reset that falls 800 ps or more before a rising edge of a clock at its port
+acts at that edge in every flip-flop that it acts on, and one that falls
+closer acts at that edge or at the next. ``smp_ready``, ``cmd_ready`` and
+``rpt_valid`` do not wait for an edge. Each falls within 800 ps of the fall
+at the reset's port, so no word moves on a port while the logic behind it is
+in reset.
 
 ========================  =====================================================
 While                     Behaviour
@@ -443,10 +443,11 @@ A main-domain reset alone does not reset the link's packet counters, which only
 * When the main domain has left reset and the report link is at a packet
   boundary, the link sends one STATUS packet with tag 1, bit [1] set, and bits
   [2] and [3] saying whether a packet was padded or cut. A second main reset
-  that begins before the header of that packet is offered is reported by the
-  same packet, whose bits [2] and [3] then say whether either reset padded or
-  cut a packet. A main reset that begins later gets a STATUS packet of its
-  own.
+  that begins at least one cycle of ``fab_clk`` and 800 ps before the header of
+  that packet is offered is reported by the same packet, whose bits [2] and
+  [3] then say whether either reset padded or cut a packet. One that begins
+  after the header is offered gets a STATUS packet of its own, and one in
+  between can get either.
 
 The link reports a main reset only when it begins while the fabric domain
 runs. A fabric reset during a main reset, or after it but before its STATUS

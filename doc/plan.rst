@@ -501,7 +501,22 @@ gets 3,000 ps in and out, which still leaves about 7 ns of the 10 ns period
 between a scan port and the first or last flop of its chain. The other ports
 keep their operating budgets in shift, which the slower clocks meet easily, so
 that nothing is left unconstrained. The port resets have no budget. Like the
-crossings, they are bounded by a maximum delay of 800 ps with no hold check.
+crossings, they are bounded by a maximum delay of 800 ps with no hold check,
+which reaches as far as the synchronizers. From release 1.7, ``smp_ready``,
+``cmd_ready`` and ``rpt_valid`` fall as their reset asserts, through a
+synchronizer's clear and one gate. The constraints can't bound those paths at
+800 ps port to port: a maximum delay to an output port counts the port's
+output delay against it, the specification allows no maximum delay over
+800 ps, a bound to the pin that drives the port would end the port's own
+output check there, and the timer follows a reset through a clear only when
+told to. They are therefore out of the setup checks, and the project's
+reset-timing check (``make std-reset-timing`` and the like, part of each
+configuration's sign-off target) holds them at 800 ps port to port on the
+tape-out layout at both corners, with the clear arcs turned on. The same
+check covers the registers behind the synchronizers, whose resets are
+synchronous and which the reset reaches as data through a synchronizer's
+clear: a reset that falls 800 ps before an edge of either clock at its port
+must meet setup at that edge.
 
 Floorplan
 ---------

@@ -312,7 +312,20 @@ gave SIGNOFF PASS for ``ncs_std`` (setup +62.9 ps, hold +6.5 ps at FF, 47.99
 mW, drop 0.39%), ``ncs_fast`` (+56.8 ps, +8.1 ps, 51.67 mW, 0.52%) and
 ``ncs_compact`` (+48.2 ps, +5.9 ps, 48.28 mW, 0.53%), and every project check
 passed (run record 2026-12-22-reset-handling). ``ncs_wide`` gave SIGNOFF PASS too
-(+60.6 ps, +5.9 ps, 45.68 mW, 0.73%). Not run for the release:
-``make signoff`` from a clean checkout, the hand-off views and their model
-check, and the tag.
+(+60.6 ps, +5.9 ps, 45.68 mW, 0.73%).
+
+The same release adds the reset-timing check (DR-89). The constraints can't
+bound the paths from the port resets to ``smp_ready``, ``cmd_ready`` and
+``rpt_valid`` at 800 ps port to port, and sign-off does not time them, so a
+check of the project's own holds them at 800 ps on each tape-out layout at SS
+and FF, and holds every register behind the synchronizers to setup at a
+clock edge 800 ps after a reset falls. Each configuration's sign-off target
+runs it. The worst port path was 543.7 ps (``ncs_fast``, ``rst_n`` to
+``cmd_ready`` at SS), and the least register slack +50.5 ps
+(``ncs_fast``, ``u_link.cmd_open``). The hand-off views of the four
+configurations were built and passed their checks; the timing models carry no
+reset-to-port arcs, as the integration notes now say. The layouts are
+unchanged (each rebuilds to its checksum), and ``signoff run --record`` gave
+SIGNOFF PASS on all four again with the same figures (run record
+2026-12-22-reset-timing). Not run for the release: the tag.
 

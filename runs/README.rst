@@ -10,7 +10,9 @@ layout; its tape-out database signed off at +51.9 ps with the same hold. The
 fast-trial and release 1.4 rows are the 1.25 GHz grade, at 800 ps; the
 compact-trial and release 1.5 rows are the compact derivative, and the
 wide-trial and release 1.6 rows the wide-window derivative, both at 888.9 ps
-in a die of 26,650 um2. The wide-trial row gives its last run (run 4).
+in a die of 26,650 um2. The wide-trial row gives its last run (run 4). The
+two release 1.7 rows give ``ncs_std``, the 1.125 GHz block laid out anew in
+release 1.3's die; each record gives the grade and the derivatives too.
 
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 Record                      Stage       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2, cells/macros)
@@ -38,6 +40,8 @@ Record                      Stage       WNS (ps)   TNS      Hold      Overflow  
 2026-12-21-release-1.5      release     +57.3      0        +5.9      0         0      9,430 / 6,320
 2026-12-21-wide-trial       routing     +51.8 (f)  0        +8.1 (f)  0         0      9,680 / 6,320
 2026-12-21-release-1.6      sign-off    +60.4      0        +5.1      0         0      9,680 / 6,320
+2026-12-22-reset-handling   sign-off    +62.9      0        +6.5      0         0      9,479 / 6,320
+2026-12-22-reset-timing     sign-off    +62.9      0        +6.5      0         0      9,479 / 6,320
 ==========================  ==========  =========  =======  ========  ========  =====  ==========================
 
 Records without a layout stage:
@@ -50,6 +54,8 @@ Records without a layout stage:
 * 2026-12-20-power-breakdown: where the 70.4 mW of release 1.0 go, the
   macros' and register groups' duties on the workload, and what clock gates
   can remove.
+* 2026-12-22-specification-bounds: bounds and figures that the interface
+  lacked, measured with the model and the bench.
 * 2026-12-21-model-check: the compact derivative's timing-model miss at
   ``smp_valid`` traced to the load on ``smp_ready``, and the model check
   corrected to time input setup at the model's output loads.
