@@ -54,14 +54,14 @@ fall among the inputs of the port's gate, an upper bound on the port's fall.
 
 Measured on the four tape-out databases (SS / FF, ps; bound 800):
 
-=========================  ==============  ==============  ==============  ==============
-Path                       ``ncs_std``     ``ncs_fast``    ``ncs_compact`` ``ncs_wide``
-=========================  ==============  ==============  ==============  ==============
-``rst_n`` to smp_ready     330.9 / 163.3   434.8 / 230.0   383.0 / 196.0   308.3 / 155.9
-``rst_n`` to cmd_ready     396.3 / 206.7   543.7 / 274.4   414.3 / 213.9   528.5 / 264.4
-``fab_rst_n`` to cmd_ready 351.7 / 172.2   363.1 / 177.4   355.5 / 173.9   403.7 / 199.9
-``fab_rst_n`` to rpt_valid 466.0 / 224.8   405.9 / 193.7   480.7 / 244.5   444.5 / 225.8
-=========================  ==============  ==============  ==============  ==============
+==============================  =============  =============  ===============  =============
+Path                            ``ncs_std``    ``ncs_fast``   ``ncs_compact``  ``ncs_wide``
+==============================  =============  =============  ===============  =============
+``rst_n`` to ``smp_ready``      330.9 / 163.3  434.8 / 230.0  383.0 / 196.0    308.3 / 155.9
+``rst_n`` to ``cmd_ready``      396.3 / 206.7  543.7 / 274.4  414.3 / 213.9    528.5 / 264.4
+``fab_rst_n`` to ``cmd_ready``  351.7 / 172.2  363.1 / 177.4  355.5 / 173.9    403.7 / 199.9
+``fab_rst_n`` to ``rpt_valid``  466.0 / 224.8  405.9 / 193.7  480.7 / 244.5    444.5 / 225.8
+==============================  =============  =============  ===============  =============
 
 ``rst_n`` to ``rpt_valid`` and ``fab_rst_n`` to ``smp_ready`` have no path in
 any configuration, as the interface's table of what each reset holds low has
@@ -83,14 +83,14 @@ reset fall 800 ps before an edge of both, and takes the worst setup path from
 that fall to any register's data input. On every configuration and corner the
 worst is ``u_link.cmd_open``, on ``fab_clk``, whose tree is short:
 
-=========================  ===============  ===============  ===============  ===============
-Reset, corner              ``ncs_std``      ``ncs_fast``     ``ncs_compact``  ``ncs_wide``
-=========================  ===============  ===============  ===============  ===============
-``rst_n``, SS              612.4, +242.9    803.7, +50.5     662.3, +196.3    771.1, +105.4
-``fab_rst_n``, SS          567.8, +287.5    623.1, +231.2    603.5, +255.1    646.3, +230.2
-``rst_n``, FF              334.3, +499.8    408.0, +425.5    354.8, +481.0    397.4, +450.8
-``fab_rst_n``, FF          299.8, +534.3    311.0, +522.5    314.8, +521.0    332.9, +515.3
-=========================  ===============  ===============  ===============  ===============
+=================  =============  =============  ===============  =============
+Reset, corner      ``ncs_std``    ``ncs_fast``   ``ncs_compact``  ``ncs_wide``
+=================  =============  =============  ===============  =============
+``rst_n``, SS      612.4, +242.9  803.7, +50.5   662.3, +196.3    771.1, +105.4
+``fab_rst_n``, SS  567.8, +287.5  623.1, +231.2  603.5, +255.1    646.3, +230.2
+``rst_n``, FF      334.3, +499.8  408.0, +425.5  354.8, +481.0    397.4, +450.8
+``fab_rst_n``, FF  299.8, +534.3  311.0, +522.5  314.8, +521.0    332.9, +515.3
+=================  =============  =============  ===============  =============
 
 Each entry is the arrival after the reset's fall and the setup slack at the
 edge 800 ps after it, in ps. On ``ncs_fast`` the reset reaches
@@ -137,16 +137,16 @@ built the views of release 1.7 for the first time. Each passed the views
 check against the RTL's ports; the abstracts and pin files of ``ncs_std``
 and ``ncs_fast`` equal release 1.3's, and those of the two derivatives keep
 release 1.3's pin order. The model check held every compared port within
-3 ps:
+3 ps; the largest differences that it printed:
 
-===============  ====================================  ====================================
-Configuration    largest setup, hold difference at SS  largest setup, hold difference at FF
-===============  ====================================  ====================================
-``ncs_std``      -0.8 ps (cmd_ready), +0.7 (scan_in[4]) -0.7 ps, +0.7 ps (scan_in[4])
-``ncs_fast``     -0.7 ps, +0.6 ps (scan_in[6])          -0.7 (scan_in[6]), +0.4 ps (scan_in[3])
-``ncs_compact``  -0.9 (scan_out[3]), -0.3 (cmd_data[18]) -0.6 (rpt_data[10]), -0.4 (cmd_data[10])
-``ncs_wide``     -1.5 ps, +1.3 ps (cmd_valid)           -1.8 ps, +1.5 ps (cmd_valid)
-===============  ====================================  ====================================
+===============  =======================================  ========================================
+Configuration    SS: setup, hold (ps)                     FF: setup, hold (ps)
+===============  =======================================  ========================================
+``ncs_std``      -0.8 (cmd_ready), +0.7 (scan_in[4])      -0.7, +0.7 (scan_in[4])
+``ncs_fast``     -0.7, +0.6 (scan_in[6])                  -0.7 (scan_in[6]), +0.4 (scan_in[3])
+``ncs_compact``  -0.9 (scan_out[3]), -0.3 (cmd_data[18])  -0.6 (rpt_data[10]), -0.4 (cmd_data[10])
+``ncs_wide``     -1.5, +1.3 (cmd_valid)                   -1.8, +1.5 (cmd_valid)
+===============  =======================================  ========================================
 
 None of the eight models has an arc from ``rst_n`` or ``fab_rst_n`` to the
 three outputs: the model writer, like the block's timer, does not follow the
