@@ -327,5 +327,7 @@ configurations were built and passed their checks; the timing models carry no
 reset-to-port arcs, as the integration notes now say. The layouts are
 unchanged (each rebuilds to its checksum), and ``signoff run --record`` gave
 SIGNOFF PASS on all four again with the same figures (run record
-2026-12-22-reset-timing). Not run for the release: the tag.
+2026-12-22-reset-timing). ``make signoff`` from a clean checkout of commit
+214d8da then passed whole in 2 hours 29 minutes. Not run for the release: the
+tag.
 

@@ -179,6 +179,11 @@ Each figure equals that of release 1.7's first recorded runs, and
 commit 904591c changes only the reset-timing script, which sign-off does not
 read, and the project checks were run again with it.
 
+``make signoff`` on a clean checkout of commit 214d8da, with an empty build
+folder, then rebuilt every layout, held each to its checksum, ran every
+project check and a whole ``signoff run`` of each configuration, and ended
+"every configuration passed" after 2 hours 29 minutes (8,910 s).
+
 Noticed and left alone
 ----------------------
 

@@ -60,7 +60,7 @@ project's reset-timing check.
 Release 1.7 (not yet tagged): `ncs_std`, `ncs_fast`, `ncs_compact` and
 `ncs_wide` each gave SIGNOFF PASS with record on this build, and every project
 check passed, the reset-timing check among them. The hand-off views of all
-four were built and passed their checks. `make signoff` from a clean checkout has not been run whole for release 1.7.
+four were built and passed their checks. `make signoff` from a clean checkout of commit 214d8da passed whole (every configuration, with every project check) in 2 hours 29 minutes.
 `signoff/pending` is empty.
 
 The layouts of releases 1.2 and 1.3 (the ABORT ECO, the spare stage and the
@@ -103,7 +103,7 @@ scan check, placed equivalence and `signoff run --early`.
 
     make signoff
 
-runs outside CI, in about three hours. It builds every layout to GDS, holds
+runs outside CI, in about two and a half hours. It builds every layout to GDS, holds
 each to its committed checksum, and runs the project's checks and a whole
 `signoff run` of each of the four delivered configurations.
 
